@@ -1,0 +1,166 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings against the plan, with fixes and coverage
+.. ==========================================================================
+
+=========================
+Bagan-RCM Design Review
+=========================
+
+1 Scope
+=======
+
+The plan of Bagan-RCM was reviewed against the requirements before design
+work, by working concrete cases through it: the pipeline at the sustained
+rate, the memories and their read schedule, the claim rules, both resets and
+the register-ring handshake, the floorplan's area and the SRAM timing. A
+second reading of the plan added three cases on the ring and on the table
+resolution. Each finding below gives the failing case, its severity, the fix
+that the design carries or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+2 Findings
+==========
+
+The findings of both readings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Back-to-back crossings: a layer's cluster, distance and segment
+       registers are rewritten every three cycles, so the second claim and
+       the formatter read crossing n+1's centres, widths, valid and quality.
+       Sparse tests pass.
+     - serious
+     - Every field a later stage needs travels with the stage, each claim
+       captures the claimed cluster's centre, width and distance, and the
+       specification tables each register's write and last read cycle.
+     - ``workload`` (back to back, content changing every crossing,
+       compared with the model)
+   * - R2
+     - One read-data register per SRAM: the second read and ring reads
+       overwrite the first segment's entry before the distance stage uses it.
+     - serious
+     - Three read-data registers per SRAM (first, second, ring), each loaded
+       only in its own cycle through its own clock gate. Functional reads
+       are scheduled from the strip frame, and ring accesses take the free
+       cycle.
+     - ``workload`` (ring reads of every table during traffic), ``edges``
+       (the two segments of a station on different entries)
+   * - R3
+     - Two segments of a station with distant phi clusters and one eta
+       cluster in both eta windows: an eta claimed mask leaves the second
+       segment without eta, which the requirements do not ask.
+     - serious
+     - Eta clusters are not claimed. Two records can report the same eta
+       cluster.
+     - ``edges`` (shared eta cluster)
+   * - R4
+     - A reset of one domain alone breaks the handshake pairing: the node
+       takes a reset toggle as a reply, or the core executes reset values
+       of the held fields.
+     - serious
+     - Either reset clears both ends of the handshake through the other
+       domain's synchronized reset, an outstanding request is answered not
+       ready, and a reply with no request outstanding is ignored.
+     - ``reset_core``, ``reset_ring`` (each reset alone at every phase of a
+       request, then an access in the first cycle after release)
+   * - R5
+     - rst_n falls within the SRAM's setup or hold window during a table
+       write, and asynchronously reset registers change the address and
+       enables, so a partly written entry survives.
+     - serious
+     - No register with an asynchronous reset drives an SRAM input. A
+       pending write is stopped by the synchronized reset at a clock edge,
+       and the tables keep their contents through both resets.
+     - ``reset_table`` (rst_n during table writes, read-back of every
+       entry); netlist check that no asynchronously reset flip-flop drives
+       an SRAM input
+   * - R6
+     - The outline was sized from a routed area that does not exist at RTL
+       freeze, so no measurable figure showed 52%.
+     - serious
+     - Utilization is the scan-inserted synthesized cell area over the core
+       less the six SRAMs, computed by the project's own script.
+     - floorplan check in CI; utilization script at freeze
+   * - R7
+     - SRAM input hold had no budget: address and data need 0.85 and 0.91 ns
+       at the slow corner against about 0.37 ns from a register.
+     - minor
+     - Byte masks tied high, and about 44 input pins a macro take a delay
+       cell, counted in the repair allowance.
+     - sign-off timing, hold at the slow and fast corners
+   * - S1
+     - ring_rst_n falls while the request toggle stands at 1. The core's
+       synchronizer output and edge detector are cleared some hundred
+       picoseconds apart, which looks like a request edge, and the core
+       copies fields that are being cleared, writing a wrong mask or table
+       entry. rst_n does the same to the node.
+     - serious
+     - No register of one domain is reset by the other domain's reset. Each
+       side takes the other domain's reset through a reset synchronizer
+       (asserted at once, released after two edges) and uses it as a
+       synchronous clear of its edge detector and toggle, so the block
+       acts before a cleared toggle can pass two synchronizer stages. The
+       held fields have no reset.
+     - ``reset_core``, ``reset_ring``; the crossings check of sign-off
+   * - S2
+     - Frames have no start marker, so a ring reset released during the
+       third word of a frame misframes the node for good, and a data word
+       that resembles a write header causes a false write.
+     - serious
+     - A frame is four consecutive valid words followed by at least one
+       idle cycle. Runs of any other length are dropped, and after reset
+       the node accepts a header only after it has seen an idle cycle.
+     - ``reset_ring`` (frame cut by the reset), ``ring`` (runs of 3 and 5
+       words)
+   * - S3
+     - Only the six high phi bits address the table and nothing uses the
+       low six, so a segment extrapolating to 104.9 half strips, in a bin
+       covering 102 to 105, takes the cluster at 102 instead of 106 and
+       reports a wrong distance.
+     - serious
+     - The low six position bits move the prediction by
+       ``(phi[5:0] * 3) >> 4`` eighth strips within the bin, and distances
+       are formed in eighth strips. Table entries hold the bin's lower edge.
+     - ``edges`` (all 64 in-bin offsets); model test of the worked case
+
+3 Minor notes
+=============
+
+The minor notes of the review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Note
+     - Where it is handled
+   * - The segment words have registers of their own, and a missing
+       segment word clears the segment valid bits.
+     - interface, framing outcomes; ``framing``
+   * - Phi strip 95 and eta strip 0 never join into one run.
+     - interface, clusters; ``edges``
+   * - The crossing phase runs without traffic, so a deferred mask write
+       completes before data flows.
+     - interface, timing of writes; ``mask``
+   * - A frame arriving while the node sends waits in a one-frame buffer.
+     - interface, node behaviour; ``ring``
+   * - The previous crossing of the final revision counts modulo 3,564.
+     - final-revision patch and its bench
+   * - The latency goal stays at the specification's 12 cycles, and the
+       final revision's latency and throughput must equal the base's.
+     - locked goals; bench figures of both revisions
+   * - The SRAM read path has about 0.86 ns to spare, and the ring budgets
+       are 29.75 ns (func) and 23.75 ns (scan shift) inside the block.
+     - sign-off timing
+   * - The 9-bit table address takes the high bits of position and bend,
+       and the spare entry bits are left to the specification.
+     - interface, geometry tables (spare bits stored and read back)

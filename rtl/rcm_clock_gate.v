@@ -1,0 +1,20 @@
+// ==========================================================================
+// rcm_clock_gate.v
+// Clock gate wrapper around the kit's scan-enabled gate cell
+// ==========================================================================
+
+module rcm_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,40 @@
+// ==========================================================================
+// rcm_sram_512x32.v
+// Single-port 512x32 table memory wrapper
+// ==========================================================================
+
+module rcm_sram_512x32 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  address,
+    input  wire [31:0] write_data,
+    input  wire        scan_mode,
+    output wire [31:0] read_data
+);
+
+    // Test mode keeps the memory idle, since scan patterns drive the
+    // address and enables at random.
+    wire memory_enable = enable & ~scan_mode;
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (memory_enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule
