@@ -334,7 +334,9 @@ table. An address not listed reads 0, ignores writes and is answered done.
 ==================  ==============  ====  =============================================
 Address             Name            Type  Content
 ==================  ==============  ====  =============================================
-``16'h0000``        ``ID``          RO    ``32'h5243_4D01`` (base revision)
+``16'h0000``        ``ID``          RO    ``32'h5243_4D01`` (base revision), ``32'h5243_4D02`` (final)
+``16'h0001``        ``CONTROL``     RW    bits 5:0 previous-crossing OR enable, one bit a layer
+                                          (final revision); 0 and read-only in the base revision
 ``16'h0002``        ``CROSSINGS``   RC    crossings entered, wraps at 2^32
 ``16'h0003``        ``STRIP_ERRORS``  RC  crossings with the strip error flag, plus dropped
                                           strip words outside a frame; saturates at 65,535
