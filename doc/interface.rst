@@ -303,8 +303,10 @@ Status     Cause
 Only one executed request is outstanding at a time. While the node sends a
 frame, one further completed frame (forwarded or reply) waits in a one-frame
 buffer. A frame that completes while the buffer is full is dropped and
-counted in ``RING_STATUS``. This cannot happen when only one frame is on the
-ring at a time.
+counted in ``RING_STATUS``. Frames are at least five cycles apart and a
+reply replaces the request that it answers, so legal traffic never fills
+the buffer. Runs of valid words of another length than four are counted in
+``RING_STATUS`` too.
 
 6.3 Resets
 ----------
@@ -316,7 +318,8 @@ configuration and goes on matching.
 
 While ``rst_n`` is low, a frame that needs the core is answered not ready.
 A request outstanding when ``rst_n`` falls is answered not ready, and its
-operation may or may not have been performed. A table entry is then either
+operation may or may not have been performed. A reply that reached the node
+at the first ``ring_clk`` edge after ``rst_n`` fell is still returned done. A table entry is then either
 its old or its new value, never a mix. Frames for the node's own register
 (``RING_STATUS``) are executed in either case.
 
@@ -347,7 +350,8 @@ Address             Name            Type  Content
                                           32w+31 to 32w of the layer's 128-bit field; 1 enables
 ``16'h1000`` to     ``TABLE``       RW    layer L's table at ``16'h1000 * (L+1)``, entry in
 ``16'h6FFF``                              bits 8:0; bits 11:9 are ignored
-``16'hF000``        ``RING_STATUS`` RC    bits 15:0 frames dropped by the ring node, saturating;
+``16'hF000``        ``RING_STATUS`` RC    bits 15:0 runs of valid words of another length than
+                                          four, and frames lost to a full buffer, saturating;
                                           bit 16 core in reset; kept in the ring node
 ==================  ==============  ====  =============================================
 
