@@ -147,7 +147,7 @@ ascending strip order, numbered from 0 in that order. Its centre is
 ``first + last`` (the strip indices of the run's ends) and its width is
 ``last - first + 1``. When more phi runs exist, the layer's phi overflow flag
 is set and the further runs are ignored, and likewise for eta.
-``PHI_CLUSTERS`` is 4.
+``PHI_CLUSTERS`` is 3.
 
 4.2 Geometry tables
 -------------------

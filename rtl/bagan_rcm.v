@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module bagan_rcm #(
-    parameter PHI_CLUSTERS = 4
+    parameter PHI_CLUSTERS = 3
 ) (
     input  wire          clk,
     input  wire          rst_n,

@@ -16,7 +16,7 @@ from rcm_model import (CFG_DIGITS, LAYERS, LAYER_STATION, STATION_LAYERS, STIM_D
                        expected_matches, predicted_phi, table_index, word_records, write_expected,
                        write_hex_file)
 
-PHI_CLUSTERS = 4
+PHI_CLUSTERS = 3
 TAIL = 12
 ORBIT = 3564
 ALL_ONES = 0xFFFFFFFF
