@@ -28,34 +28,34 @@ Every data port is registered at the block boundary. The ports are listed in
 the following table. Inputs are sampled, and outputs change, on the rising
 edge of the clock named in the last column.
 
-=========================  =====  ===  ==========  =========================================
-Port                       Width  Dir  Clock       Function
-=========================  =====  ===  ==========  =========================================
-``clk``                    1      in               core clock, 8.3167 ns
-``rst_n``                  1      in   async       core reset, active low
-``ring_clk``               1      in               register ring clock, 50 ns
-``ring_rst_n``             1      in   async       ring reset, active low
-``strip_valid``            1      in   ``clk``     strip word present
-``strip_first``            1      in   ``clk``     strip word 0 of a crossing
-``strip_bx``               12     in   ``clk``     crossing number of the strip word
-``strip_word``             256    in   ``clk``     strip word (section 3.1)
-``seg_valid``              1      in   ``clk``     segment word present
-``seg_first``              1      in   ``clk``     segment word 0 of a crossing
-``seg_bx``                 12     in   ``clk``     crossing number of the segment word
-``seg_word``               128    in   ``clk``     segment word (section 3.2)
-``match_valid``            1      out  ``clk``     match word present
-``match_first``            1      out  ``clk``     match word 0 of a crossing
-``match_bx``               12     out  ``clk``     crossing number of the match word
-``match_word``             192    out  ``clk``     match word (section 3.3)
-``ring_in_valid``          1      in   ``ring_clk``  ring word present
-``ring_in_data``           16     in   ``ring_clk``  ring word
-``ring_out_valid``         1      out  ``ring_clk``  ring word present
-``ring_out_data``          16     out  ``ring_clk``  ring word
-``scan_en``                1      in   static      scan shift enable (0 in functional use)
-``scan_mode``              1      in   static      test mode (0 in functional use)
-``scan_in``                8      in   scan clock  scan chain inputs
-``scan_out``               8      out  scan clock  scan chain outputs
-=========================  =====  ===  ==========  =========================================
+=========================  =====  ===  ==============  =========================================
+Port                       Width  Dir  Clock           Function
+=========================  =====  ===  ==============  =========================================
+``clk``                    1      in                   core clock, 8.3167 ns
+``rst_n``                  1      in   async           core reset, active low
+``ring_clk``               1      in                   register ring clock, 50 ns
+``ring_rst_n``             1      in   async           ring reset, active low
+``strip_valid``            1      in   ``clk``         strip word present
+``strip_first``            1      in   ``clk``         strip word 0 of a crossing
+``strip_bx``               12     in   ``clk``         crossing number of the strip word
+``strip_word``             256    in   ``clk``         strip word (section 3.1)
+``seg_valid``              1      in   ``clk``         segment word present
+``seg_first``              1      in   ``clk``         segment word 0 of a crossing
+``seg_bx``                 12     in   ``clk``         crossing number of the segment word
+``seg_word``               128    in   ``clk``         segment word (section 3.2)
+``match_valid``            1      out  ``clk``         match word present
+``match_first``            1      out  ``clk``         match word 0 of a crossing
+``match_bx``               12     out  ``clk``         crossing number of the match word
+``match_word``             192    out  ``clk``         match word (section 3.3)
+``ring_in_valid``          1      in   ``ring_clk``    ring word present
+``ring_in_data``           16     in   ``ring_clk``    ring word
+``ring_out_valid``         1      out  ``ring_clk``    ring word present
+``ring_out_data``          16     out  ``ring_clk``    ring word
+``scan_en``                1      in   static          scan shift enable (0 in functional use)
+``scan_mode``              1      in   static          test mode (0 in functional use)
+``scan_in``                8      in   scan clock      scan chain inputs
+``scan_out``               8      out  scan clock      scan chain outputs
+=========================  =====  ===  ==============  =========================================
 
 While ``match_valid`` is 0, ``match_first``, ``match_bx`` and ``match_word``
 are 0. While ``ring_out_valid`` is 0, ``ring_out_data`` is 0. The scan ports
@@ -334,26 +334,50 @@ Each reset must be held low for at least three ``ring_clk`` cycles (150 ns).
 Registers are 32 bits wide. The address map is listed in the following
 table. An address not listed reads 0, ignores writes and is answered done.
 
-==================  ==============  ====  =============================================
-Address             Name            Type  Content
-==================  ==============  ====  =============================================
-``16'h0000``        ``ID``          RO    ``32'h5243_4D01`` (base revision), ``32'h5243_4D02`` (final)
-``16'h0001``        ``CONTROL``     RW    bits 5:0 previous-crossing OR enable, one bit a layer
-                                          (final revision); 0 and read-only in the base revision
-``16'h0002``        ``CROSSINGS``   RC    crossings entered, wraps at 2^32
-``16'h0003``        ``STRIP_ERRORS``  RC  crossings with the strip error flag, plus dropped
-                                          strip words outside a frame; saturates at 65,535
-``16'h0004``        ``SEG_DROPS``   RC    segment words dropped; saturates at 65,535
-``16'h0005``        ``OVERFLOWS``   RC    crossings with a phi or eta overflow in any layer;
-                                          saturates at 65,535
-``16'h0010`` +4L+w  ``MASK``        RW    layer L (0 to 5), word w (0 to 3): mask bits
-                                          32w+31 to 32w of the layer's 128-bit field; 1 enables
-``16'h1000`` to     ``TABLE``       RW    layer L's table at ``16'h1000 * (L+1)``, entry in
-``16'h6FFF``                              bits 8:0; bits 11:9 are ignored
-``16'hF000``        ``RING_STATUS`` RC    bits 15:0 runs of valid words of another length than
-                                          four, and frames lost to a full buffer, saturating;
-                                          bit 16 core in reset; kept in the ring node
-==================  ==============  ====  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 8 52
+
+   * - Address
+     - Name
+     - Type
+     - Content
+   * - ``16'h0000``
+     - ``ID``
+     - RO
+     - ``32'h5243_4D01`` in the base revision, ``32'h5243_4D02`` in the final one
+   * - ``16'h0001``
+     - ``CONTROL``
+     - RW
+     - bits 5:0 previous-crossing OR enable, one bit a layer (final revision); reads 0 and ignores writes in the base revision
+   * - ``16'h0002``
+     - ``CROSSINGS``
+     - RC
+     - crossings entered, wraps at 2^32
+   * - ``16'h0003``
+     - ``STRIP_ERRORS``
+     - RC
+     - crossings with the strip error flag, plus strip words dropped outside a frame; saturates at 65,535
+   * - ``16'h0004``
+     - ``SEG_DROPS``
+     - RC
+     - segment words dropped; saturates at 65,535
+   * - ``16'h0005``
+     - ``OVERFLOWS``
+     - RC
+     - crossings with a phi or eta overflow in any layer; saturates at 65,535
+   * - ``16'h0010 + 4L + w``
+     - ``MASK``
+     - RW
+     - layer L (0 to 5), word w (0 to 3): mask bits 32w+31 to 32w of the layer's 128-bit field; 1 enables the strip
+   * - ``16'h1000`` to ``16'h6FFF``
+     - ``TABLE``
+     - RW
+     - layer L's table at ``16'h1000 * (L+1)``, entry index in bits 8:0; bits 11:9 are ignored
+   * - ``16'hF000``
+     - ``RING_STATUS``
+     - RC
+     - bits 15:0 runs of valid words of another length than four, and frames lost to a full buffer, saturating; bit 16 core in reset; kept in the ring node
 
 RC registers read their count, and a write of any value clears them.
 

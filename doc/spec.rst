@@ -637,7 +637,7 @@ Ring ports (40% outside)               50 - 20 - 0.25                           
 Any port in scan shift (40% outside)   40 - 16 - 0.25                                    23.75 ns
 SRAM clock to read-data register       8.3167 - 0.25 - 6.45 x 1.05 - 0.33 - 0.10         0.86 ns spare
 SRAM input hold                        0.85 (slow) or 0.34 (fast) + 0.05                 one delay cell a pin
-Claim loop                             5 generic gate levels at 3 clusters              about 2.0 ns
+Claim loop                             5 generic gate levels at 3 clusters               about 2.0 ns
 Crossings ``clk`` and ``ring_clk``     maximum delay, both directions                    8 ns
 =====================================  ================================================  ==================
 
