@@ -1,0 +1,144 @@
+# ==========================================================================
+# Makefile
+# Build, test and sign-off targets of bagan_rcm
+# ==========================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_DIR     ?= build/flow
+FLOW_THREADS ?= 8
+SIGNOFF_JOBS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_CFG  := signoff/bagan_rcm.toml
+ORFS_RESULT  := $(FLOW_DIR)/orfs/results/ihp-sg13g2/bagan_rcm/base
+
+export FLOW_DIR FLOW_THREADS
+
+RTL_FILES  := $(sort $(wildcard rtl/*.v))
+FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
+
+.PHONY: all help cases check-cases model-test bench mutants coverage \
+        synth floorplan grid place check-floorplan early place-image \
+        ci signoff clean
+
+all: place
+
+help:
+	@echo "make bench            testbench on the RTL (signoff --only lock,design,bench)"
+	@echo "make mutants          mutant and coverage checks"
+	@echo "make model-test       hand-worked checks of the reference model"
+	@echo "make cases            regenerate tests/cases from the model"
+	@echo "make place            synthesis, floorplan, power grid and placement"
+	@echo "make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "make early            signoff --early on the placed database"
+	@echo "make ci               everything that CI runs"
+	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates,
+# so a fresh checkout over a kept build folder reuses what is still valid.
+define stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_DIR)/synth.inputs: FORCE
+	$(call stamp,$@,$(RTL_FILES) flow/config.mk constraints/func.sdc)
+
+$(FLOW_DIR)/floorplan.inputs: FORCE
+	$(call stamp,$@,flow/floorplan.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/grid.inputs: FORCE
+	$(call stamp,$@,flow/grid.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/place.inputs: FORCE
+	$(call stamp,$@,flow/place.tcl flow/scan_chains.tcl $(FLOW_SETUP))
+
+# ==========================================================================
+# Model, cases and testbench
+# ==========================================================================
+
+cases:
+	python3 tests/cases/gen_cases.py tests/cases
+
+check-cases:
+	rm -rf build/cases_check
+	mkdir -p build/cases_check
+	python3 tests/cases/gen_cases.py build/cases_check > build/cases_check.log
+	diff -r -q tests/cases build/cases_check --exclude=gen_cases.py --exclude=__pycache__
+
+model-test:
+	python3 tests/model/test_rcm_model.py
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CFG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants
+
+coverage:
+	signoff run $(SIGNOFF_CFG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff_coverage
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	rm -rf $(FLOW_DIR)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) synth > $(FLOW_DIR)/synth.log
+	cp $(ORFS_RESULT)/1_2_yosys.v $@
+	python3 flow/unit_cells.py $@ $(SLOW_LIB) $(FLOW_DIR)/unit_cells.rpt
+
+# ==========================================================================
+# Layout stages
+# ==========================================================================
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+grid: $(FLOW_DIR)/3_grid.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.inputs
+	openroad -exit -no_init flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/grid.inputs
+	openroad -exit -no_init flow/grid.tcl > $(FLOW_DIR)/grid.log
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/place.inputs
+	openroad -exit -no_init flow/place.tcl > $(FLOW_DIR)/place.log
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	CHECK_PLACED=$(FLOW_DIR)/4_place.odb CHECK_FLOORPLAN=$(FLOW_DIR)/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_JOBS)
+
+place-image: $(FLOW_DIR)/4_place.odb
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/4_place.def \
+	    -rd lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	    -rd out=$(FLOW_DIR)/4_place.png
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+ci:
+	bash .ci/run
+
+# ==========================================================================
+# Clean
+# ==========================================================================
+
+clean:
+	rm -rf $(FLOW_DIR) build/signoff_* build/cases_check*
