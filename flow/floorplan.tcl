@@ -163,13 +163,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ==========================================================================
 
-proc bus_bits {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-    }
-    return [lsort -dictionary $names]
-}
+source $project_root/flow/pin_order.tcl
 
 # Pins of a list are spread evenly from one point to another along an
 # edge, in list order.
@@ -187,42 +181,22 @@ set die_ux $die_width
 set die_uy $die_height
 set strip_east [expr {$row_west - $halo}]
 
-# West edge, north to south: builder A's half of the strip words, the
-# frame fields, then builder B's half.
-set west_pins [concat \
-    [bus_bits {strip_word[*]}] \
-    [list strip_valid strip_first] \
-    [bus_bits {strip_bx[*]}]]
-set west_pins [concat \
-    [lrange $west_pins 0 127] \
-    [lrange $west_pins 256 end] \
-    [lrange $west_pins 128 255]]
-place_pin_row $west_pins Metal3 0 [expr {$core_uy - 5}] 0 [expr {$core_ly + 5}]
+place_pin_row $pin_order(west) Metal3 0 [expr {$core_uy - 5}] 0 [expr {$core_ly + 5}]
+place_pin_row $pin_order(north) Metal2 [expr {$core_lx + 5}] $die_uy [expr {$strip_east - 5}] $die_uy
 
-# North edge, west strip
-set north_pins [concat [list seg_valid seg_first] [bus_bits {seg_bx[*]}] [bus_bits {seg_word[*]}]]
-place_pin_row $north_pins Metal2 [expr {$core_lx + 5}] $die_uy [expr {$strip_east - 5}] $die_uy
-
-# East edge between the table rows, bits 95:0 in the north half
 set band_south [expr {$core_ly + $sram_height + $halo}]
 set band_north [expr {$core_uy - $sram_height - $halo}]
-set east_pins [concat \
-    [bus_bits {match_word[*]}] \
-    [list match_valid match_first] \
-    [bus_bits {match_bx[*]}]]
-set east_pins [concat \
-    [lrange $east_pins 0 95] \
-    [lrange $east_pins 192 end] \
-    [lrange $east_pins 96 191]]
-place_pin_row $east_pins Metal3 $die_ux [expr {$band_north - 5}] $die_ux [expr {$band_south + 5}]
+place_pin_row $pin_order(east) Metal3 $die_ux [expr {$band_north - 5}] $die_ux [expr {$band_south + 5}]
+place_pin_row $pin_order(south) Metal2 [expr {$core_lx + 5}] 0 [expr {$strip_east - 5}] 0
 
-# South edge, west strip: test, clocks and resets, then the ring
-set south_pins [concat \
-    [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}] [list scan_en scan_mode] \
-    [list rst_n clk ring_clk ring_rst_n] \
-    [list ring_in_valid] [bus_bits {ring_in_data[*]}] \
-    [list ring_out_valid] [bus_bits {ring_out_data[*]}]]
-place_pin_row $south_pins Metal2 [expr {$core_lx + 5}] 0 [expr {$strip_east - 5}] 0
+# Every port must stand in the pin order
+set ordered [concat $pin_order(west) $pin_order(north) $pin_order(east) $pin_order(south)]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[lsearch -exact $ordered [$bterm getName]] < 0} {
+        error "port [$bterm getName] is missing from the pin order"
+    }
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
