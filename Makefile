@@ -19,15 +19,17 @@ export FLOW_DIR FLOW_THREADS
 RTL_FILES  := $(sort $(wildcard rtl/*.v))
 FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
-.PHONY: all help cases check-cases model-test bench mutants coverage \
-        synth floorplan grid place check-floorplan early place-image \
+.PHONY: all help cases check-cases model-test bench mutants coverage four-state \
+        synth floorplan grid place check-floorplan early place-image scan-sim \
         ci signoff clean
 
 all: place
 
 help:
 	@echo "make bench            testbench on the RTL (signoff --only lock,design,bench)"
-	@echo "make mutants          mutant and coverage checks"
+	@echo "make mutants          mutant check; make coverage, the coverage check"
+	@echo "make four-state       four-state run: no control output unknown after reset"
+	@echo "make scan-sim         shift a pattern through every scan chain (SCAN_DB=...)"
 	@echo "make model-test       hand-worked checks of the reference model"
 	@echo "make cases            regenerate tests/cases from the model"
 	@echo "make place            synthesis, floorplan, power grid and placement"
@@ -88,6 +90,9 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CFG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff_coverage
 
+four-state:
+	python3 scripts/four_state_sim
+
 # ==========================================================================
 # Synthesis
 # ==========================================================================
@@ -123,6 +128,11 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_JOBS)
+
+SCAN_DB ?= $(FLOW_DIR)/4_place.odb
+
+scan-sim: $(SCAN_DB)
+	python3 scripts/scan_shift_sim $(SCAN_DB)
 
 place-image: $(FLOW_DIR)/4_place.odb
 	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/4_place.def \
