@@ -323,7 +323,9 @@ at the first ``ring_clk`` edge after ``rst_n`` fell is still returned done. A ta
 its old or its new value, never a mix. Frames for the node's own register
 (``RING_STATUS``) are executed in either case.
 
-Each reset must be held low for at least three ``ring_clk`` cycles (150 ns).
+Each reset must be held low for at least 150 ns and for at least three
+``ring_clk`` cycles. The ring logic assumes that ``ring_clk`` is no faster
+than ``clk``.
 
 7 Registers
 ===========

@@ -320,6 +320,16 @@ module bagan_rcm_tb;
   localparam int MODE_IDLE    = 0;
   localparam int MODE_LINES   = 1;
   localparam int MODE_LIBRARY = 2;
+  localparam int MODE_FLOOD   = 3;
+
+  // Flood crossing: strip words 0 and 1 with more runs than are kept in
+  // every view, no strip word 2, and a segment word out of place at each
+  // position. Each one counts once in CROSSINGS, STRIP_ERRORS and OVERFLOWS
+  // and three times in SEG_DROPS.
+  localparam logic [11:0]  FLOOD_BX     = 12'h5A5;
+  localparam logic [255:0] FLOOD_WORD   = {64{4'h5}};
+  localparam logic [47:0]  FLOOD_RECORD = 48'hF;
+  localparam logic [47:0]  FLOOD_EMPTY  = 48'h3;
 
   int  core_mode;
   bit  core_check_on;
@@ -337,6 +347,8 @@ module bagan_rcm_tb;
   int  library_expect   [0:LIBRARY_DEPTH-1];
   bit  library_overflow [0:LIBRARY_DEPTH-1];
   int  library_count;
+  int  flood_left;
+  int  flood_position;
   bit  traffic_on;
   bit  library_active;
   int  library_next;
@@ -566,6 +578,24 @@ module bagan_rcm_tb;
                            library_line_base + library_position, sample_time);
         library_position = (library_position + 1) % 3;
       end
+    end
+
+    // Flood crossings
+    if (core_mode == MODE_FLOOD && (flood_left > 0 || flood_position != 0)) begin
+      case (flood_position)
+        0: line = {4'h0, 1'b1, 1'b1, FLOOD_BX, FLOOD_WORD, 1'b1, 1'b0, FLOOD_BX, 128'h0};
+        1: line = {4'h0, 1'b1, 1'b0, FLOOD_BX, FLOOD_WORD, 1'b1, 1'b1, FLOOD_BX, 128'h0};
+        default: line = {4'h0, 1'b0, 1'b0, 12'h0, 256'h0, 1'b1, 1'b0, FLOOD_BX, 128'h0};
+      endcase
+      if (flood_position == 0) begin
+        crossing_open = accepted;
+        flood_left = flood_left - 1;
+      end
+      if (accepted && crossing_open)
+        push_expectation({32'h0, 3'b000, flood_position == 0, FLOOD_BX,
+                          flood_position == 2 ? {4{FLOOD_EMPTY}} : {4{FLOOD_RECORD}}}, '0, flood_position,
+                         sample_time);
+      flood_position = (flood_position + 1) % 3;
     end
 
     strip_valid = line[411];
@@ -1758,6 +1788,84 @@ module bagan_rcm_tb;
     pause_traffic();
   endtask
 
+  // ==========================================================================
+  // Table access timing
+  // ==========================================================================
+
+  // A table access takes its table's next free slot. Back-to-back crossings
+  // read every table in two cycles of three, so traffic may delay a table
+  // reply by two clk cycles at most. Each span also carries up to one clk
+  // cycle of spread from the request's crossing into clk and one ring_clk
+  // cycle from the reply's crossing back, so the ring runs at 1 ns here to
+  // keep that spread small. No reset happens at this rate.
+  localparam real FAST_RING_PERIOD = 1.0;
+
+  real timing_idle_least [0:5];
+  real timing_busy_most  [0:5];
+
+  function automatic int layer_table_entry(input int layer, input int pick);
+    int count;
+    int chosen;
+    count = 0;
+    chosen = scratch_entry[0];
+    for (int i = 512 * layer; i < 512 * (layer + 1); i++)
+      if (table_in_config[i])
+        count = count + 1;
+    if (count > 0) begin
+      pick = pick % count;
+      for (int i = 512 * layer; i < 512 * (layer + 1); i++) begin
+        if (table_in_config[i]) begin
+          if (pick == 0)
+            chosen = i;
+          pick = pick - 1;
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
+  task automatic table_span(input int layer, input int pick, output real span);
+    int index;
+    index = layer_table_entry(layer, pick);
+    repeat (next_random() % 13) @(negedge ring_clk);
+    ring_read_check(table_address(index), table_value[index], "table read for its span");
+    span = received_first_time - sent_time;
+  endtask
+
+  task automatic table_access_timing(input int samples);
+    real span;
+    real limit;
+    set_ring_period(FAST_RING_PERIOD);
+    for (int layer = 0; layer < 6; layer++) begin
+      timing_idle_least[layer] = 1.0e9;
+      timing_busy_most[layer] = 0.0;
+    end
+
+    // Spans without traffic, then with back-to-back crossings
+    for (int i = 0; i < 6 * samples; i++) begin
+      table_span(i % 6, i / 6, span);
+      if (span < timing_idle_least[i % 6])
+        timing_idle_least[i % 6] = span;
+    end
+    start_library_traffic();
+    for (int i = 0; i < 6 * samples; i++) begin
+      table_span(i % 6, i / 6, span);
+      if (span > timing_busy_most[i % 6])
+        timing_busy_most[i % 6] = span;
+    end
+    pause_traffic();
+    set_ring_period(normal_ring_period);
+
+    limit = 3.0 * clk_period + 2.5 * FAST_RING_PERIOD;
+    for (int layer = 0; layer < 6; layer++) begin
+      $display("INFO layer %0d table read: %0.1f ns at least without traffic, %0.1f ns at most with traffic",
+               layer, timing_idle_least[layer], timing_busy_most[layer]);
+      if (timing_busy_most[layer] > timing_idle_least[layer] + limit)
+        report_error($sformatf("layer %0d: traffic delays a table read by %0.1f ns, more than its free slot allows",
+                               layer, timing_busy_most[layer] - timing_idle_least[layer]));
+    end
+  endtask
+
   task automatic run_reset_ring();
     bit          ready;
     real         span;
@@ -1768,6 +1876,7 @@ module bagan_rcm_tb;
     if (ready) begin
       measure_request_span(span);
       table_accesses_during_traffic(150);
+      table_access_timing(16);
       start_library_traffic();
       for (int episode = 0; episode < episodes; episode++)
         reset_ring_episode(episode, episodes, span);
@@ -1961,6 +2070,39 @@ module bagan_rcm_tb;
     stim_memory[1 + 11] = {4'h0, 1'b0, 1'b0, 12'h0, 256'h0, 1'b1, 1'b1, 12'hDE1, {4{32'h0200_0000}}};
     stim_count = 40;
     expect_count = word;
+  endtask
+
+  // Counter saturation: 65,538 flood crossings while the ring brings as
+  // many runs of one valid word, then every saturating count reads 65,535
+  task automatic counter_saturation();
+    localparam int CROSSINGS = 65538;
+    logic [31:0] data;
+    ring_write_check(ADDRESS_CROSSINGS, 32'h0, "CROSSINGS clear");
+    ring_write_check(ADDRESS_STRIP_ERRORS, 32'h0, "STRIP_ERRORS clear");
+    ring_write_check(ADDRESS_SEG_DROPS, 32'h0, "SEG_DROPS clear");
+    ring_write_check(ADDRESS_OVERFLOWS, 32'h0, "OVERFLOWS clear");
+    ring_write_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS clear");
+    @(posedge clk);
+    flood_left = CROSSINGS;
+    core_mode = MODE_FLOOD;
+    send_words[0] = {OP_READ, STATUS_REQUEST, 4'h0, BLOCK_ADDRESS};
+    for (int i = 0; i < CROSSINGS; i++)
+      ring_send(1, 0);
+    wait (flood_left == 0 && flood_position == 0);
+    repeat (LATENCY + 8) @(posedge clk);
+    core_mode = MODE_IDLE;
+    if (queue_head != queue_tail)
+      report_error("flood: expected match words still pending");
+    ring_expect_silence(10, "single-word runs");
+    check_counters(CROSSINGS, 32'd65535, 32'd65535, 32'd65535, "after the flood");
+    ring_read_check(ADDRESS_RING_STATUS, 32'h0000_FFFF, "RING_STATUS after the single-word runs");
+    ring_write_check(ADDRESS_STRIP_ERRORS, 32'h0, "STRIP_ERRORS clear");
+    ring_write_check(ADDRESS_SEG_DROPS, 32'h0, "SEG_DROPS clear");
+    ring_write_check(ADDRESS_OVERFLOWS, 32'h0, "OVERFLOWS clear");
+    ring_write_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS clear");
+    ring_read(ADDRESS_CROSSINGS, "CROSSINGS after the flood", data);
+    check_counters(data, 32'd0, 32'd0, 32'd0, "saturated counts cleared");
+    ring_read_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS cleared after saturating");
   endtask
 
   task automatic run_ring();
@@ -2266,6 +2408,9 @@ module bagan_rcm_tb;
     ring_expect_silence(20, "stream with a request");
     ring_read_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS after the stream");
 
+    // Counts up to saturation
+    counter_saturation();
+
     // Core reset: own register answered, core registers not ready
     @(posedge clk);
     #(0.4 * clk_period);
@@ -2288,11 +2433,17 @@ module bagan_rcm_tb;
     ring_read_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS after core reset");
     ring_read_check(ADDRESS_MASK + 9, ALL_ONES, "MASK after a write in core reset");
 
-    // Forwarding in test mode
+    // Forwarding in test mode, where the SRAMs are held disabled, so a table
+    // write is answered but changes no entry
     scan_mode = 1'b1;
     repeat (4) @(posedge ring_clk);
     ring_pass_through({OP_READ, STATUS_REQUEST, 4'h9, 8'h51}, "pass-through with scan_mode high");
     ring_read_check(ADDRESS_RING_STATUS, 32'h0, "RING_STATUS with scan_mode high");
+    for (int layer = 0; layer < 6; layer++) begin
+      index = 512 * layer + 170 + layer;
+      ring_request(OP_WRITE, table_address(index), ~table_value[index], "table write with scan_mode high", status,
+                   data);
+    end
     scan_mode = 1'b0;
     repeat (4) @(posedge ring_clk);
     check_tables("end of run");
@@ -2376,6 +2527,8 @@ module bagan_rcm_tb;
     edges_since_release = 0;
     use_alternate = 0;
     library_count = 0;
+    flood_left = 0;
+    flood_position = 0;
     traffic_on = 0;
     library_active = 0;
     library_next = 0;

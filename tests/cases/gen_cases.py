@@ -13,8 +13,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from rcm_model import (CFG_DIGITS, LAYERS, LAYER_STATION, STATION_LAYERS, STIM_DIGITS, Cycle,
                        build_clusters, decode_entry, decode_slot, encode_entry, encode_slot,
-                       expected_matches, predicted_phi, table_index, word_records, write_expected,
-                       write_hex_file)
+                       expected_matches, match_layer, predicted_phi, table_index, word_records,
+                       write_expected, write_hex_file)
 
 PHI_CLUSTERS = 3
 TAIL = 12
@@ -497,12 +497,293 @@ def apply_scenario(crossing, station, scenario):
     crossing.slots[station - 1] = list(slots)
 
 
+# ==========================================================================
+# Cluster numbering and tie sweeps
+# ==========================================================================
+
+# Every phi bin has a sweep entry at bend bin 4 whose lower edge is at three
+# half strips a bin, so a slot of that entry can aim at any eighth strip.
+SWEEP_BEND = 4
+SWEEP_WINDOW = 10
+
+
+def sweep_entry(phi_bin):
+    return encode_entry(3 * phi_bin, SWEEP_WINDOW, sweep_eta_centre(phi_bin), 31)
+
+
+def sweep_eta_centre(phi_bin):
+    return (2 * phi_bin) % 63
+
+
+def aim_slot(predicted, quality, bend_low=0):
+    """Slot of a sweep entry that predicts `predicted` eighth strips."""
+    phi_bin, offset = divmod(predicted, 12)
+    low = (16 * offset + 2) // 3
+    assert 0 <= phi_bin < 64 and (low * 3) >> 4 == offset
+    return encode_slot(1, quality, 64 * phi_bin + low, (SWEEP_BEND << 7) | bend_low)
+
+
+def case_tables(case):
+    tables = [dict() for _ in range(LAYERS)]
+    for address, data in case.writes:
+        if 0x1000 <= address < 0x7000:
+            tables[(address >> 12) - 1][address & 0x1FF] = data
+    return tables
+
+
+def cluster_choices(crossing, tables):
+    """(view, builder, cluster number, end, strip) of every phi cluster claimed
+    and every eta cluster chosen in the crossing, from the model."""
+    found = set()
+    for layer in range(LAYERS):
+        bits = crossing.layers[layer]
+        phi, _ = build_clusters(bits & ((1 << 96) - 1), 96, PHI_CLUSTERS)
+        eta, _ = build_clusters(bits >> 96, 32, 2)
+        slots = [decode_slot(value) for value in crossing.slots[LAYER_STATION[layer] - 1]]
+        entries = [decode_entry(tables[layer][table_index(slot)]) if slot.valid else None for slot in slots]
+        for record in match_layer(phi, eta, slots, entries, 0):
+            views = []
+            if record.phi_found:
+                views.append(("phi", phi, record.phi_centre, record.phi_width))
+            if record.eta_found:
+                views.append(("eta", eta, record.eta_centre, record.eta_width))
+            for view, clusters, centre, width in views:
+                number = clusters.index((centre, width))
+                first = (centre - width + 1) // 2
+                found.add((view, layer % 2, number, "first", first))
+                found.add((view, layer % 2, number, "last", first + width - 1))
+    return found
+
+
+def run_positions(rng, target, number, runs, strips):
+    """Single-strip runs, `runs` in all, with run `number` at strip `target`
+    and the others at random gaps of two to five strips."""
+    positions = [target]
+    for _ in range(number):
+        room = positions[0] - 2 * (number - len(positions) + 1)
+        positions.insert(0, positions[0] - 2 - rng.randint(0, min(3, room)))
+    while len(positions) < runs:
+        room = strips - 1 - positions[-1] - 2 * (runs - len(positions))
+        positions.append(positions[-1] + 2 + rng.randint(0, min(3, room)))
+    return positions
+
+
+def cluster_sweep(case, rng, bx):
+    """Each phi cluster number starting and ending at every strip it can
+    reach, and likewise each eta cluster number, claimed or chosen in both
+    builders. Crossings are added until the model shows all of them."""
+    tables = case_tables(case)
+    wanted = set()
+    for builder in range(2):
+        for view, clusters, strips in (("phi", PHI_CLUSTERS, 96), ("eta", 2, 32)):
+            for number in range(clusters):
+                for strip in range(2 * number, strips - 2 * (clusters - 1 - number)):
+                    for end in ("first", "last"):
+                        wanted.add((view, builder, number, end, strip))
+    seen = set()
+
+    def open_target(view, builders, rng):
+        targets = sorted({(number, strip) for kind, builder, number, end, strip in wanted - seen
+                          if kind == view and builder in builders})
+        return rng.choice(targets) if targets else None
+
+    def eta_layout(rng, builders, middle):
+        """Eta runs whose chosen one for a window centred on `middle` is an open target."""
+        targets = sorted({(number, strip) for kind, builder, number, end, strip in wanted - seen
+                          if kind == "eta" and builder in builders})
+        rng.shuffle(targets)
+        for number, strip in targets:
+            offset = abs(2 * strip - middle)
+            if offset > 31:
+                continue
+            others = range(strip + 2, 32) if number == 0 else range(0, strip - 1)
+            others = [other for other in others
+                      if abs(2 * other - middle) > offset or (number == 0 and abs(2 * other - middle) == offset)]
+            if others:
+                return sorted([strip, rng.choice(others)])
+        return sorted(rng.sample(range(0, 32, 2), 2))
+
+    for _ in range(400):
+        if wanted <= seen:
+            break
+        crossing = Crossing(bx)
+        for station, layers in STATION_LAYERS.items():
+            builders = {layer % 2 for layer in layers}
+            target = open_target("phi", builders, rng)
+            if target is None:
+                target = (rng.randrange(PHI_CLUSTERS), rng.randrange(2 * PHI_CLUSTERS, 96 - 2 * PHI_CLUSTERS))
+            number, strip = target
+            runs = PHI_CLUSTERS + (rng.random() < 0.15 and strip < 88)
+            positions = run_positions(rng, strip, number, runs, 96)
+            other = rng.choice([n for n in range(PHI_CLUSTERS) if n != number])
+            lead = aim_slot(8 * strip, rng.randint(4, 7))
+            follow = aim_slot(8 * positions[other], rng.randint(0, 3))
+            eta = eta_layout(rng, builders, sweep_eta_centre((8 * strip) // 12))
+            for layer in layers:
+                for position in positions:
+                    crossing.fire(layer, position, position)
+                for position in eta:
+                    crossing.fire(layer, position, position, eta=True)
+            crossing.slots[station - 1] = [lead, follow] if rng.random() < 0.5 else [follow, lead]
+        seen |= cluster_choices(crossing, tables)
+        case.add(crossing)
+        bx = next_bx(bx)
+    require(wanted <= seen, "edges claims every cluster number at every strip (%d missing)" % len(wanted - seen))
+    return bx
+
+
+def prefix_patterns(pairs, limit):
+    """Every join of the builder's run-count prefix over `pairs` strip pairs:
+    (low pairs, high pairs) with one run starting in each, where the two
+    blocks hold exactly as many runs as make that join the only one to set
+    its count bit."""
+    patterns = set()
+    level = 1
+    while (1 << (level - 1)) < pairs:
+        span = 1 << (level - 1)
+        for pair in range(pairs):
+            base = (pair // span) * span
+            if (pair // span) % 2 != 1:
+                continue
+            for low in range(1, span + 1):
+                for high in range(1, pair - base + 2):
+                    if low + high <= limit:
+                        patterns.add((tuple(range(base - low, base)), tuple(range(pair - high + 1, pair + 1))))
+        level += 1
+    return sorted(patterns)
+
+
+def prefix_sweep(case, rng, bx):
+    """Phi and eta runs for every join of the run-count prefix, in both
+    builders, with the run whose number the join decides claimed or chosen
+    next to the run numbered just below it."""
+    phi_patterns = prefix_patterns(48, PHI_CLUSTERS + 1)
+    eta_patterns = prefix_patterns(16, 3)
+
+    # Phi: stations 1 and 2 give both builders a pattern, stations 3 and 4 share one
+    lanes = ((1,), (2,), (3, 4))
+    for start in range(0, len(phi_patterns), len(lanes)):
+        crossing = Crossing(bx)
+        for lane, stations in enumerate(lanes):
+            low, high = phi_patterns[(start + lane) % len(phi_patterns)]
+            parity = rng.randrange(2)
+            runs = [2 * pair + parity for pair in low + high]
+            number = len(runs) - 1
+            lead = runs[min(number, PHI_CLUSTERS - 1)]
+            follow = runs[number - 1] if number < PHI_CLUSTERS else runs[number]
+            for station in stations:
+                for layer in STATION_LAYERS[station]:
+                    for strip in runs:
+                        crossing.fire(layer, strip, strip)
+                slots = [aim_slot(8 * lead, rng.randint(4, 7)), aim_slot(8 * follow, rng.randint(0, 3))]
+                crossing.slots[station - 1] = slots if rng.random() < 0.5 else slots[::-1]
+        case.add(crossing)
+        bx = next_bx(bx)
+
+    # Eta: each slot claims a phi run in the bin whose eta window is centred
+    # on its target, which is the second run and the first
+    for start in range(0, len(eta_patterns), len(lanes)):
+        crossing = Crossing(bx)
+        for lane, stations in enumerate(lanes):
+            low, high = eta_patterns[(start + lane) % len(eta_patterns)]
+            parity = rng.randrange(2)
+            runs = [2 * pair + parity for pair in low + high]
+            slots = []
+            for target, quality in ((runs[1], rng.randint(4, 7)), (runs[0], rng.randint(0, 3))):
+                centre = 3 * target
+                first = centre // 2 - centre % 2
+                slots.append((aim_slot(4 * centre, quality), first, centre - first))
+            for station in stations:
+                for layer in STATION_LAYERS[station]:
+                    for strip in runs:
+                        crossing.fire(layer, strip, strip, eta=True)
+                    for _, first, last in slots:
+                        crossing.fire(layer, first, last)
+                pair = [slot for slot, _, _ in slots]
+                crossing.slots[station - 1] = pair if rng.random() < 0.5 else pair[::-1]
+        case.add(crossing)
+        bx = next_bx(bx)
+    return bx
+
+
+def tie_sweep(case, rng, bx):
+    """Predictions at and next to the midpoint of two phi clusters, for the
+    first and the second claim and every pair of cluster numbers."""
+    scenarios = []
+    for second in (False, True):
+        pairs = ((0, 1), (0, 2), (1, 2)) if second else ((0, 1), (1, 2))
+        for pair in pairs:
+            for delta in (-2, -1, 0, 1, 2):
+                scenarios.append((second, pair, delta))
+    for turn in range(len(scenarios)):
+        crossing = Crossing(bx)
+        for station, layers in STATION_LAYERS.items():
+            second, (i, j), delta = scenarios[(turn + 7 * station) % len(scenarios)]
+            third = 3 - i - j
+            gaps = [rng.randint(2, 4), rng.randint(2, 4)]
+            if not second:
+                gaps[0 if third == 0 else 1] = 12
+            first = rng.randint(2, 90 - sum(gaps))
+            starts = [first, first + gaps[0], first + gaps[0] + gaps[1]]
+            widths = [rng.randint(1, 2) for _ in range(3)]
+            centres = [2 * starts[n] + widths[n] - 1 for n in range(3)]
+            qualities = [rng.randint(5, 7), rng.randint(1, 3)]
+            if second:
+                qualities.reverse()
+            tie = aim_slot(2 * (centres[i] + centres[j]) + delta, qualities[0])
+            other = aim_slot(4 * centres[third], qualities[1])
+            for layer in layers:
+                for n in range(3):
+                    crossing.fire(layer, starts[n], starts[n] + widths[n] - 1)
+                crossing.fire(layer, 3 + station, 3 + station, eta=True)
+            crossing.slots[station - 1] = [tie, other] if turn % 2 else [other, tie]
+        case.add(crossing)
+        bx = next_bx(bx)
+    return bx
+
+
+# Layouts whose unclaimed clusters carry the high bits of centre and width,
+# as (phi runs, eta runs). No cluster centre is within 27 half strips of 100.
+WIDE_LAYOUTS = [
+    ([(0, 63), (66, 66), (70, 70)], [(0, 29), (31, 31)]),
+    ([(0, 0), (2, 65), (70, 70)], [(0, 31)]),
+    ([(0, 0), (2, 2), (32, 95)], [(20, 20), (22, 31)]),
+    ([(0, 0), (2, 2), (33, 95)], [(0, 0), (2, 31)]),
+    ([(64, 64), (70, 88), (91, 91)], [(16, 16), (31, 31)]),
+    ([(10, 11), (66, 66), (95, 95)], [(1, 30)]),
+]
+
+
+def wide_clusters(case, bx):
+    """Every layout in every layer, first with both slots absent, then with
+    one slot claiming the narrowest run and the other claiming nothing."""
+    count = len(WIDE_LAYOUTS)
+    for turn in range(2 * count):
+        crossing = Crossing(bx)
+        for layer in range(LAYERS):
+            phi, eta = WIDE_LAYOUTS[(turn + layer) % count]
+            for first, last in phi:
+                crossing.fire(layer, first, last)
+            for first, last in eta:
+                crossing.fire(layer, first, last, eta=True)
+        if turn >= count:
+            for station, layers in STATION_LAYERS.items():
+                phi, _ = WIDE_LAYOUTS[(turn + layers[0]) % count]
+                first, last = min(phi, key=lambda run: run[1] - run[0])
+                crossing.slots[station - 1] = [aim_slot(4 * (first + last), 6), aim_slot(4 * 100, 2)]
+        case.add(crossing)
+        bx = next_bx(bx)
+    return bx
+
+
 def case_edges():
     case = Case("edges")
     for layer in range(LAYERS):
         for phi_bin, bend_bin, extrap, window, eta, half, spare in EDGE_ENTRIES.values():
             case.writes.append((0x1000 * (layer + 1) + 8 * phi_bin + bend_bin,
                                 encode_entry(extrap, window, eta, half, spare)))
+        for phi_bin in range(64):
+            case.writes.append((0x1000 * (layer + 1) + 8 * phi_bin + SWEEP_BEND, sweep_entry(phi_bin)))
     bx = 3550
 
     # Every scenario at every station
@@ -548,6 +829,18 @@ def case_edges():
                                            edge_slot("sweep_b", 63 - low, 4 if value % 2 else 5)]
         case.add(crossing)
         bx = next_bx(bx)
+    case.idle(2)
+
+    # Cluster numbers at every strip, every join of the run count, ties, and
+    # wide clusters left unclaimed
+    rng = random.Random(1006)
+    bx = cluster_sweep(case, rng, bx)
+    case.idle(2)
+    bx = prefix_sweep(case, rng, bx)
+    case.idle(2)
+    bx = tie_sweep(case, rng, bx)
+    case.idle(2)
+    wide_clusters(case, bx)
 
     case.idle(TAIL)
     return case
