@@ -21,7 +21,7 @@ FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        ci signoff clean
+        final-tree final-bench ci signoff clean
 
 all: place
 
@@ -35,6 +35,7 @@ help:
 	@echo "make place            synthesis, floorplan, power grid and placement"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make early            signoff --early on the placed database"
+	@echo "make final-bench      final revision: apply eco/final.patch to a copy, run its bench"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
 
@@ -138,6 +139,20 @@ place-image: $(FLOW_DIR)/4_place.odb
 	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/4_place.def \
 	    -rd lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	    -rd out=$(FLOW_DIR)/4_place.png
+
+# ==========================================================================
+# Final revision
+# ==========================================================================
+
+FINAL_TREE ?= build/final/tree
+
+final-tree:
+	sh eco/apply.sh $(FINAL_TREE)
+
+final-bench: final-tree bench
+	cd $(FINAL_TREE) && python3 tests/model/test_rcm_model.py
+	cd $(FINAL_TREE) && signoff run signoff/bagan_rcm.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final_bench
+	python3 scripts/compare_revisions build/signoff_bench/report.json build/signoff_final_bench/report.json
 
 # ==========================================================================
 # Continuous integration
