@@ -21,7 +21,7 @@ FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        final-tree final-bench ci signoff clean
+        cts route finish final-tree final-bench ci signoff clean
 
 all: place
 
@@ -37,6 +37,7 @@ help:
 	@echo "make early            signoff --early on the placed database"
 	@echo "make final-bench      final revision: apply eco/final.patch to a copy, run its bench"
 	@echo "make ci               everything that CI runs"
+	@echo "make cts route finish clock tree, routing, fill and GDS"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
 
 # ==========================================================================
@@ -65,6 +66,15 @@ $(FLOW_DIR)/grid.inputs: FORCE
 
 $(FLOW_DIR)/place.inputs: FORCE
 	$(call stamp,$@,flow/place.tcl flow/scan_chains.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/cts.inputs: FORCE
+	$(call stamp,$@,flow/cts.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/route.inputs: FORCE
+	$(call stamp,$@,flow/route.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/finish.inputs: FORCE
+	$(call stamp,$@,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP))
 
 # ==========================================================================
 # Model, cases and testbench
@@ -114,6 +124,9 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 grid: $(FLOW_DIR)/3_grid.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.inputs
 	openroad -exit -no_init flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log
@@ -123,6 +136,15 @@ $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/grid.inputs
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/place.inputs
 	openroad -exit -no_init flow/place.tcl > $(FLOW_DIR)/place.log
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/cts.inputs
+	openroad -exit -no_init flow/cts.tcl > $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/route.inputs
+	openroad -exit -no_init flow/route.tcl > $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/finish.inputs
+	openroad -exit -no_init flow/finish.tcl > $(FLOW_DIR)/finish.log
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_PLACED=$(FLOW_DIR)/4_place.odb CHECK_FLOORPLAN=$(FLOW_DIR)/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
@@ -153,6 +175,20 @@ final-bench: final-tree bench
 	cd $(FINAL_TREE) && python3 tests/model/test_rcm_model.py
 	cd $(FINAL_TREE) && signoff run signoff/bagan_rcm.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final_bench
 	python3 scripts/compare_revisions build/signoff_bench/report.json build/signoff_final_bench/report.json
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The level from a clean checkout to GDS, the sign-off command, and the
+# project's own checks of what the command does not measure.
+signoff: $(FLOW_DIR)/final.gds
+	-signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff_full
+	CLOCK_DATABASE=$(FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
+	python3 scripts/scan_shift_sim $(FLOW_DIR)/final.odb
+	python3 scripts/four_state_sim
+	$(MAKE) check-floorplan final-bench
+	python3 -c "import json, sys; v = json.load(open('build/signoff_full/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
 
 # ==========================================================================
 # Continuous integration

@@ -31,7 +31,10 @@ save_stage 4_1_global
 # Electrical repair
 # ==========================================================================
 
+# Every port that switches meets a buffer of its own before any logic.
+# The clocks get the root buffers of their trees instead.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -verbose
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,17 @@ r02    4             placement           +0.378     0          -0.477     0     
 r03    4             placement           +0.282     0          -0.482     0         --     641,567
 r04    3             placement           +0.357     0          -0.504     0         --     580,214
 r05    3             placement           +0.339     0          -0.333     0         --     578,748
+r06    3             clock tree          +0.235     0          +0.145     --        --     675,937
+r07    3             routed, GDS         +0.250     0          -0.026     0         0      677,434
+r08    3             sign-off            -0.029     -0.037     -0.082     0         0      677,867
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
-Overflow is that of a global route run on the placed database. No run has
-reached detailed routing, so no DRC count exists yet. Run r05 was not kept.
+Overflow is that of a global route run on the placed database up to run
+r05, and of the layout's own global route from run r07 on. Figures of run
+r06 use placement parasitics and propagated clocks, and those of run r07
+the flow's own extraction at nominal RC. From run r08 on they are
+sign-off's, with the maximum RC at the slow corner and the minimum at the
+fast one, and hold is the worst over the three corners. DRC counts the
+router's markers in run r07 and the kit's deck from run r08 on. Run r05
+was not kept, and the layouts of runs r06 and r07 are in
+``build/flow_cts``.

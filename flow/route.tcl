@@ -1,0 +1,111 @@
+# ==========================================================================
+# route.tcl
+# Global route, antenna repair and detailed route
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_cts
+set_propagated_clock [all_clocks]
+
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+pin_access
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $report_dir/6_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_stage 6_1_global_unrepaired
+
+# Repair here works on the global route's parasitics and legalizes after
+# every few cells it adds, so it is kept for what the tree stage left
+# short. The cells are legalized once more and the block is routed again,
+# which takes seconds. It starts below a small hold slack, since the
+# antenna diodes that follow took up to 0.02 ns from memory input paths.
+# After the diodes the timer refused further repair (EST-0104), so it
+# comes first.
+set setup_margin   [setting FLOW_ROUTE_SETUP_MARGIN 0.05]
+set hold_margin    [setting FLOW_ROUTE_HOLD_MARGIN 0.05]
+set hold_threshold [setting FLOW_ROUTE_HOLD_THRESHOLD 0.03]
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] * 1e9 < $hold_threshold} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route \
+        -congestion_iterations 100 \
+        -congestion_report_file $report_dir/6_congestion_repair.rpt \
+        -verbose
+    estimate_parasitics -global_routing
+}
+
+# ==========================================================================
+# Antennas
+# ==========================================================================
+
+# The margin leaves room for the detailed route's longer wires.
+set antenna_margin [setting FLOW_ANTENNA_MARGIN 30]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+global_connect
+estimate_parasitics -global_routing
+report_stage 6_1_global
+save_stage 6_1_global
+
+# ==========================================================================
+# Gate to detailed routing
+# ==========================================================================
+
+# Detailed routing takes most of the flow's time, so it starts only from a
+# global route without overflow (global_route stops on any) and with
+# timing close to met at the estimate. The memory inputs carry 0.2 ns of
+# hold uncertainty that only the flow adds, so the hold floor lies below 0.
+set setup_floor [setting FLOW_ROUTE_SETUP_FLOOR -0.10]
+set hold_floor  [setting FLOW_ROUTE_HOLD_FLOOR -0.10]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+    error [format "global route ends with setup %.3f ns and hold %.3f ns, floors %.3f and %.3f: detailed routing not started" \
+        $setup_slack $hold_slack $setup_floor $hold_floor]
+}
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+# The layers are those of set_routing_layers, Metal2 to Metal5, and the
+# router reaches the cells' Metal1 pins from them.
+set route_options [list -droute_end_iter 64 -verbose 1]
+
+detailed_route {*}$route_options \
+    -output_drc $report_dir/6_route_drc.rpt \
+    -output_maze $report_dir/6_route_maze.log
+
+# Longer wires than the global route foresaw can break antenna rules again.
+# Each round repairs them and routes again.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+    detailed_route {*}$route_options \
+        -output_drc $report_dir/6_route_drc_$round.rpt \
+        -output_maze $report_dir/6_route_maze.log
+}
+check_antennas -report_file $report_dir/6_route_antennas.rpt
+
+# ==========================================================================
+# Routed database
+# ==========================================================================
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written first and this stage extracts nothing.
+global_connect
+save_stage 6_route
+write_def $flow_dir/6_route.def
