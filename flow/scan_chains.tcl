@@ -95,7 +95,9 @@ proc drive_scan_out {name inst} {
         }
     }
     set master [[ord::get_db] findMaster sg13g2_buf_2]
-    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    # The name carries no brackets, which the extracted parasitics would
+    # read as a bus index.
+    set buffer [odb::dbInst_create $block $master "[string map {\[ _ \] {}} $name]_buffer"]
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [output_net $inst]

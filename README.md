@@ -64,8 +64,11 @@ Open, in the order planned:
 2. SRAM input hold (fast corner) and the A_DOUT capacitance and A_ADDR slew
    limits: more hold margin at the SRAM pins in the flow, buffers at the
    read-data outputs, and an ECO stage on the routed database.
-3. The scan stitcher's buffer names with bare brackets, which stop the
-   power and IR-drop checks and leave 16 nets without parasitics.
+3. The scan stitcher's buffer names with bare brackets stopped the power
+   and IR-drop checks and left 16 nets without full parasitics in run r08.
+   The stitcher now names them without brackets (placement and scan shift
+   checked), and the power, IR-drop and parasitics checks wait for the next
+   sign-off run.
 4. `runs/signoff.csv` once the layout closes, and the final revision's own
    layout run in the base outline.
 
