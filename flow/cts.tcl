@@ -10,16 +10,6 @@ set block [ord::get_db_block]
 
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
-# The scan output buffers carry bare brackets in their names, which the
-# SPEF readers take for a bus index, so sign-off found their nets without
-# parasitics. They are renamed here (scan_out[3]_buffer to scan_out_3_buffer).
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "\\" $name] < 0 && [regexp {[][]} $name]} {
-        $inst rename [string map {[ _ ] {}} $name]
-    }
-}
-
 proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }

@@ -23,6 +23,7 @@ r05    3             placement           +0.339     0          -0.333     0     
 r06    3             clock tree          +0.235     0          +0.145     --        --     675,937
 r07    3             routed, GDS         +0.250     0          -0.026     0         0      677,434
 r08    3             sign-off            -0.029     -0.037     -0.082     0         0      677,867
+r09    3             sign-off            -0.057     -0.057     +0.064     0         0      681,275
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run

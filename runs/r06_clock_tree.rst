@@ -82,7 +82,7 @@ r07 then read -0.107 ns and 180 failing endpoints, since the memory's hold
 time grows with the routed clock slew. Repair at global route legalizes
 after every few cells and had reached only 70 of them after 28 minutes, so
 that run was stopped. With a margin of 0.15 ns at the tree stage the
-global route needs no repair. The attempts are compared in the following
+global route of run r07 needed no repair. The attempts are compared in the following
 table (slow corner setup, worst corner hold).
 
 =================================  ==============  ==============

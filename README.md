@@ -17,33 +17,32 @@ The specification is `doc/spec.rst`, the port and register datasheet is
 
 ## Status
 
-The design is **not signed off**. The full sign-off run (run r08) gives
-SIGNOFF FAIL: 24 checks pass, among them bench, gate simulation,
-equivalence, RTL match, crossings, clocks, routing, antennas, DRC and LVS,
-and six fail, each listed with its figure and cause in `signoff/pending`.
-Run r08 used the RTL of commit `cebc731` and the flow scripts as committed
-with it, except for a 0.2 ns extra hold margin at the SRAM clock pins in
-`flow/settings.tcl` and `flow/cts.tcl`, which was added after r08 and has
-not been judged by a run yet. RTL freeze is not declared: the worst setup
-path calls for an RTL change first (below).
+The design is **not signed off**. The second full sign-off run (run r09,
+RTL of commit `cebc731`, flow of commit `7dcdab4`) gives SIGNOFF FAIL with
+only setup on one builder path, one SRAM slew pin, one SRAM load pin and
+the unwritten run record open, each listed with its figure and cause in
+`signoff/pending`. Bench, gate simulation, equivalence, RTL match,
+crossings, clocks, hold, parasitics, power, IR drop, routing, antennas, DRC
+and LVS pass. RTL freeze is not declared: the worst setup path calls for an
+RTL change first (below).
 
 The targets of the specification and the measured results are listed in the
 following table.
 
 | Target                          | Specification               | Measured                                  | Source |
 |---------------------------------|-----------------------------|-------------------------------------------|--------|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | -0.029 ns on 2 endpoints (builder stage 1) | run r08, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | -0.057 ns on 1 endpoint (builder stage 1) | run r09, sign-off |
 | Placed timing before routing    | WNS no worse than -0.42 ns  | +0.357 ns, TNS 0                          | run r04 |
-| Hold at every corner            | slack >= 0                  | -0.082 ns on 6 SRAM address pins (fast)   | run r08, sign-off |
+| Hold at every corner            | slack >= 0                  | +0.064 ns worst (fast)                    | run r09, sign-off |
 | Latency, last strip to last match word | at most 12 cycles    | 10 cycles, base and final revision        | bench, workload run |
 | Throughput                      | 3 cycles per crossing       | 3.000, base and final revision            | bench, workload run |
 | Size                            | about 29,000 cells          | 27,510 cells at PHI_CLUSTERS = 3 (28,819 with ABC buffers and memories) | run r01, sign-off size |
 | Utilization (own formula)       | 52% at RTL freeze           | 52.13% (not yet frozen)                   | run r04, check_floorplan |
 | Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r08 |
-| Global route overflow           | 0                           | 0                                         | run r08 |
-| DRC, LVS, antennas              | clean                       | clean                                     | run r08, sign-off |
+| Global route overflow           | 0                           | 0                                         | run r09 |
+| DRC, LVS, antennas              | clean                       | clean                                     | run r09, sign-off |
 | Clock skew, SRAM to its read registers | under 100 ps         | 82 ps worst                               | run r08, clock_report.tcl |
-| Static IR drop                  | 3% per rail                 | not measured (power check stopped)        | run r08, open |
+| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.88 mW | run r09, sign-off |
 | Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | sign-off mutants |
 | Coverage                        | 90% lines and branches      | 100% and 100%                             | sign-off coverage |
 | Scan chains                     | 7 on clk, 1 on ring_clk     | 6 x 713, 709 and 300 flops, all shift     | scan_shift_sim on the placed netlist |
@@ -56,19 +55,18 @@ patch with its bench.
 
 Open, in the order planned:
 
-1. Builder stage 1 misses setup by 0.029 ns at sign-off: the registered
+1. Builder stage 1 misses setup by 0.057 ns at sign-off: the registered
    mask select drives 256 mask gates through a buffer tree of about 1.8 ns.
    The RTL fix is to register each builder's selected mask, with the mask
    commit moved so that a crossing still sees one mask version. It comes
    before RTL freeze, and the outline is then set from the frozen netlist.
-2. SRAM input hold (fast corner) and the A_DOUT capacitance and A_ADDR slew
-   limits: more hold margin at the SRAM pins in the flow, buffers at the
-   read-data outputs, and an ECO stage on the routed database.
-3. The scan stitcher's buffer names with bare brackets stopped the power
-   and IR-drop checks and left 16 nets without full parasitics in run r08.
-   The stitcher now names them without brackets (placement and scan shift
-   checked), and the power, IR-drop and parasitics checks wait for the next
-   sign-off run.
+2. One SRAM A_DOUT load (69.6 fF against 64) and one A_DIN slew (0.686 ns
+   against 0.595): an ECO stage on the routed database. The flow-only
+   0.25 ns hold uncertainty at the SRAM clock pins, which closed hold in
+   r09 at the cost of about 2,500 hold cells, is to be replaced by an ECO
+   hold fix on extracted parasitics.
+3. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
+   real bump or pad positions are to be given as sources.
 4. `runs/signoff.csv` once the layout closes, and the final revision's own
    layout run in the base outline.
 
