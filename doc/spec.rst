@@ -394,7 +394,7 @@ Module                    Register                               Clock gate     
 ========================  =====================================  =======================  ================  ==========  ======
 ``rcm_strip_capture``     ``input_word``, ``input_bx``           ``u_input_gate``         E(k)              k+1         1
 ``rcm_strip_capture``     ``input_valid``, ``input_first``       none                     E(k)              k+1         1
-``rcm_strip_capture``     ``mask_select``                        none                     E(k)              k+1         1
+``rcm_strip_capture``     ``mask_a``, ``mask_b``                 none                     E(k)              k+1         1
 ``rcm_strip_capture``     ``open_bx``                            ``u_open_gate``          E(1)              3           2
 ``rcm_strip_capture``     ``missing_pending``                    none                     E(2)              3           1
 ``rcm_strip_capture``     ``position_stage1`` to ``_stage3``     none                     E(k+1) to E(k+3)  next cycle  1
@@ -441,6 +441,12 @@ ring access edge of section 5.3, and ``rcm_config`` reads the entry in the
 words 1 and 2. The mask words and the command registers of ``rcm_config`` hold
 until the next command and are not pipeline registers. A mask word changes
 only at a crossing boundary, so all six layers of a crossing see one mask.
+``mask_a`` and ``mask_b`` load every cycle the two mask words of the word
+entering the input register, so a word uses the mask words of the cycle
+before. A word of layers 0 and 1 committed at a boundary is therefore first
+used one crossing later when the next crossing follows without a gap. A
+commit changes a single word, so each crossing still sees every mask word
+either old or new for all its layers.
 
 4.3 Latency and throughput
 --------------------------

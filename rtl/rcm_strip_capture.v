@@ -145,20 +145,25 @@ module rcm_strip_capture #(
     // Layer masks
     // ======================================================================
 
-    // Word position of the word being captured, from its first flag or the
-    // open frame. A word that is not accepted may take any mask, because its
-    // layers are cleared at builder stage 3.
-    reg [2:0] mask_select;
+    // Selected masks of the word entering the input register, loaded every
+    // cycle, so that builder stage 1 takes a mask with a fanout of one (run
+    // r09: a shared select register drove 256 mask gates). The word's
+    // position follows from the open frame alone: a word that is not
+    // accepted may take any mask, because its layers are cleared at builder
+    // stage 3. A word uses the mask words of the cycle before it enters the
+    // register, so a mask word committed at a crossing boundary reaches the
+    // word 0 that follows at once one crossing later; a commit changes one
+    // word, so every crossing still sees each word old or new for all its
+    // layers.
+    wire [2:0] select_next = {frame_second, frame_start, ~frame_start & ~frame_second};
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n)
-            mask_select <= 3'b000;
-        else
-            mask_select <= {~strip_first & frame_second, ~strip_first & frame_start, strip_first};
+    reg [127:0] mask_a;
+    reg [127:0] mask_b;
+
+    always @(posedge clk) begin
+        mask_a <= ({128{select_next[0]}} & mask[0*128 +: 128]) | ({128{select_next[1]}} & mask[2*128 +: 128]) | ({128{select_next[2]}} & mask[4*128 +: 128]);
+        mask_b <= ({128{select_next[0]}} & mask[1*128 +: 128]) | ({128{select_next[1]}} & mask[3*128 +: 128]) | ({128{select_next[2]}} & mask[5*128 +: 128]);
     end
-
-    wire [127:0] mask_a = ({128{mask_select[0]}} & mask[0*128 +: 128]) | ({128{mask_select[1]}} & mask[2*128 +: 128]) | ({128{mask_select[2]}} & mask[4*128 +: 128]);
-    wire [127:0] mask_b = ({128{mask_select[0]}} & mask[1*128 +: 128]) | ({128{mask_select[1]}} & mask[3*128 +: 128]) | ({128{mask_select[2]}} & mask[5*128 +: 128]);
 
     // ======================================================================
     // Cluster builders
