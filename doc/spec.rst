@@ -33,9 +33,9 @@ used only through the four wrappers in the last row.
 =========================  ====================================  ======  ==============================================
 Unit                       Module (instance)                     Copies  Contents
 =========================  ====================================  ======  ==============================================
-Strip capture              ``rcm_strip_capture``                 1       strip input register, crossing framing, mask
-                           (``u_strip_capture``)                         select, both builders, six layer cluster
-                                                                         registers, counter events
+Strip capture              ``rcm_strip_capture``                 1       crossing framing, mask select, masked strip
+                           (``u_strip_capture``)                         input register, both builders, six layer
+                                                                         cluster registers, counter events
 Cluster builder            ``rcm_cluster_builder``               2       three stages, one layer a cycle,
                            (``u_builder_a``, ``u_builder_b``)            ``PHI_CLUSTERS`` phi and two eta clusters
 Segment capture            ``rcm_segment_capture``               1       segment word registers, segment framing,
@@ -361,8 +361,8 @@ named, and its data is registered at the next edge.
 =====  =============================================  ==================================  ===================================
 Cycle  Strip path, pair 0                             Segment path                        SRAM accesses
 =====  =============================================  ==================================  ===================================
-0      strip word 0 into the input register           segment word 0 into ``word0``       none
-1      builder stage 1: mask, run edges, rank prefix  stations 1, 2 ordered and indexed,  layers 0 to 3 read the first entry
+0      strip word 0, masked, into the input register  segment word 0 into ``word0``       none
+1      builder stage 1: run edges, rank prefix        stations 1, 2 ordered and indexed,  layers 0 to 3 read the first entry
                                                       segment word 1 into ``word1``       at E(1)
 2      builder stage 2: run starts and ends           stations 3, 4 ordered and indexed   layers 0 to 3 read the second and
                                                                                           layers 4, 5 the first entry at E(2)
@@ -394,7 +394,6 @@ Module                    Register                               Clock gate     
 ========================  =====================================  =======================  ================  ==========  ======
 ``rcm_strip_capture``     ``input_word``, ``input_bx``           ``u_input_gate``         E(k)              k+1         1
 ``rcm_strip_capture``     ``input_valid``, ``input_first``       none                     E(k)              k+1         1
-``rcm_strip_capture``     ``mask_a``, ``mask_b``                 none                     E(k)              k+1         1
 ``rcm_strip_capture``     ``open_bx``                            ``u_open_gate``          E(1)              3           2
 ``rcm_strip_capture``     ``missing_pending``                    none                     E(2)              3           1
 ``rcm_strip_capture``     ``position_stage1`` to ``_stage3``     none                     E(k+1) to E(k+3)  next cycle  1
@@ -441,12 +440,12 @@ ring access edge of section 5.3, and ``rcm_config`` reads the entry in the
 words 1 and 2. The mask words and the command registers of ``rcm_config`` hold
 until the next command and are not pipeline registers. A mask word changes
 only at a crossing boundary, so all six layers of a crossing see one mask.
-``mask_a`` and ``mask_b`` load every cycle the two mask words of the word
-entering the input register, so a word uses the mask words of the cycle
-before. A word of layers 0 and 1 committed at a boundary is therefore first
-used one crossing later when the next crossing follows without a gap. A
-commit changes a single word, so each crossing still sees every mask word
-either old or new for all its layers.
+A strip word is masked on its way into the input register, with the mask
+words of the cycle in which it is on the pins. A mask word of layer 0 or 1
+committed at a boundary is therefore first used one crossing later when the
+next crossing's word 0 is on the pins in the commit cycle. A commit changes
+a single word, so each crossing still sees every mask word either old or new
+for all its layers.
 
 4.3 Latency and throughput
 --------------------------

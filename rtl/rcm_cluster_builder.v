@@ -12,7 +12,6 @@ module rcm_cluster_builder #(
 
     input  wire                        layer_valid,
     input  wire [127:0]                strips,
-    input  wire [127:0]                mask,
 
     output wire [PHI_CLUSTERS-1:0]     phi_valid,
     output wire [8*PHI_CLUSTERS-1:0]   phi_centre,
@@ -71,10 +70,11 @@ module rcm_cluster_builder #(
     genvar index_bit;
 
     // ======================================================================
-    // Stage 1: mask, run edges, rank prefix
+    // Stage 1: run edges, rank prefix
     // ======================================================================
 
-    wire [127:0] fired = strips & mask;
+    // The strip capture masks the strips on their way into its register.
+    wire [127:0] fired = strips;
 
     // Neighbours within the same view, so phi 95 and eta 0 never touch
     wire [127:0] below = {fired[126:96], 1'b0, fired[94:0], 1'b0};

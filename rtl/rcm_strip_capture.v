@@ -63,9 +63,13 @@ module rcm_strip_capture #(
 
     reg [255:0] input_word;
     reg [11:0]  input_bx;
+    wire [255:0] input_mask;
 
+    // The word is masked on its way in, so builder stage 1 starts from a
+    // register (run r09: a shared mask select register drove 256 mask
+    // gates ahead of stage 1).
     always @(posedge input_clk) begin
-        input_word <= strip_word;
+        input_word <= strip_word & input_mask;
         input_bx   <= strip_bx;
     end
 
@@ -137,33 +141,27 @@ module rcm_strip_capture #(
         open_bx <= input_bx;
     end
 
-    // A mask committed at the end of this cycle is used whole by every
-    // crossing whose word 0 is on the pins in this cycle or later.
+    // A mask word committed at the end of this cycle is used by every
+    // crossing whose word 0 is on the pins after this cycle, and no
+    // crossing is open across the boundary.
     assign crossing_boundary = (position == 2'd2) & ~frame_start;
 
     // ======================================================================
     // Layer masks
     // ======================================================================
 
-    // Selected masks of the word entering the input register, loaded every
-    // cycle, so that builder stage 1 takes a mask with a fanout of one (run
-    // r09: a shared select register drove 256 mask gates). The word's
-    // position follows from the open frame alone: a word that is not
-    // accepted may take any mask, because its layers are cleared at builder
-    // stage 3. A word uses the mask words of the cycle before it enters the
-    // register, so a mask word committed at a crossing boundary reaches the
-    // word 0 that follows at once one crossing later; a commit changes one
-    // word, so every crossing still sees each word old or new for all its
-    // layers.
+    // Masks of the word on the pins, by the position that it takes if it is
+    // accepted. The position follows from the open frame alone: a word that
+    // is not accepted may take any mask, because its layers are cleared at
+    // builder stage 3. A word takes the mask words of the cycle in which it
+    // is on the pins, so a mask word committed at a crossing boundary
+    // reaches a word 0 that is on the pins in that cycle one crossing
+    // later; a commit changes one word, so every crossing still sees each
+    // mask word old or new for all its layers.
     wire [2:0] select_next = {frame_second, frame_start, ~frame_start & ~frame_second};
 
-    reg [127:0] mask_a;
-    reg [127:0] mask_b;
-
-    always @(posedge clk) begin
-        mask_a <= ({128{select_next[0]}} & mask[0*128 +: 128]) | ({128{select_next[1]}} & mask[2*128 +: 128]) | ({128{select_next[2]}} & mask[4*128 +: 128]);
-        mask_b <= ({128{select_next[0]}} & mask[1*128 +: 128]) | ({128{select_next[1]}} & mask[3*128 +: 128]) | ({128{select_next[2]}} & mask[5*128 +: 128]);
-    end
+    assign input_mask[127:0]   = ({128{select_next[0]}} & mask[0*128 +: 128]) | ({128{select_next[1]}} & mask[2*128 +: 128]) | ({128{select_next[2]}} & mask[4*128 +: 128]);
+    assign input_mask[255:128] = ({128{select_next[0]}} & mask[1*128 +: 128]) | ({128{select_next[1]}} & mask[3*128 +: 128]) | ({128{select_next[2]}} & mask[5*128 +: 128]);
 
     // ======================================================================
     // Cluster builders
@@ -180,7 +178,6 @@ module rcm_strip_capture #(
         .scan_en      (scan_en),
         .layer_valid  (layer_present),
         .strips       (input_word[127:0]),
-        .mask         (mask_a),
         .phi_valid    (clusters_a[0 +: PHI_CLUSTERS]),
         .phi_centre   (clusters_a[PHI_CLUSTERS +: 8*PHI_CLUSTERS]),
         .phi_width    (clusters_a[9*PHI_CLUSTERS +: 7*PHI_CLUSTERS]),
@@ -199,7 +196,6 @@ module rcm_strip_capture #(
         .scan_en      (scan_en),
         .layer_valid  (layer_present),
         .strips       (input_word[255:128]),
-        .mask         (mask_b),
         .phi_valid    (clusters_b[0 +: PHI_CLUSTERS]),
         .phi_centre   (clusters_b[PHI_CLUSTERS +: 8*PHI_CLUSTERS]),
         .phi_width    (clusters_b[9*PHI_CLUSTERS +: 7*PHI_CLUSTERS]),
