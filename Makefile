@@ -21,7 +21,7 @@ FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        cts route finish final-tree final-bench ci signoff clean
+        cts route eco finish final-tree final-bench ci signoff clean
 
 all: place
 
@@ -37,7 +37,8 @@ help:
 	@echo "make early            signoff --early on the placed database"
 	@echo "make final-bench      final revision: apply eco/final.patch to a copy, run its bench"
 	@echo "make ci               everything that CI runs"
-	@echo "make cts route finish clock tree, routing, fill and GDS"
+	@echo "make cts route eco finish"
+	@echo "                      clock tree, routing, repair on extracted parasitics, fill and GDS"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
 
 # ==========================================================================
@@ -71,7 +72,13 @@ $(FLOW_DIR)/cts.inputs: FORCE
 	$(call stamp,$@,flow/cts.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/route.inputs: FORCE
-	$(call stamp,$@,flow/route.tcl $(FLOW_SETUP))
+	$(call stamp,$@,flow/route.tcl flow/detail_route.tcl $(FLOW_SETUP))
+
+$(FLOW_DIR)/extract.inputs: FORCE
+	$(call stamp,$@,flow/extract.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/eco.inputs: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/detail_route.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/finish.inputs: FORCE
 	$(call stamp,$@,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP))
@@ -126,6 +133,7 @@ grid: $(FLOW_DIR)/3_grid.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.inputs
@@ -143,14 +151,20 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/cts.inputs
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/route.inputs
 	openroad -exit -no_init flow/route.tcl > $(FLOW_DIR)/route.log
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/6_route.spef: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/extract.inputs
+	FLOW_EXTRACT_STAGE=6_route openroad -exit -no_init flow/extract.tcl > $(FLOW_DIR)/extract.log
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(FLOW_DIR)/eco.inputs
+	openroad -exit -no_init flow/eco.tcl > $(FLOW_DIR)/eco.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/finish.inputs
 	openroad -exit -no_init flow/finish.tcl > $(FLOW_DIR)/finish.log
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_PLACED=$(FLOW_DIR)/4_place.odb CHECK_FLOORPLAN=$(FLOW_DIR)/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 early: $(FLOW_DIR)/4_place.odb
-	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_DIR) --early $(FLOW_DIR)/4_place.odb -j $(SIGNOFF_JOBS)
 
 SCAN_DB ?= $(FLOW_DIR)/4_place.odb
 
@@ -183,7 +197,7 @@ final-bench: final-tree bench
 # The level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure.
 signoff: $(FLOW_DIR)/final.gds
-	-signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff_full
+	-signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out build/signoff_full
 	CLOCK_DATABASE=$(FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
 	python3 scripts/scan_shift_sim $(FLOW_DIR)/final.odb
 	python3 scripts/four_state_sim

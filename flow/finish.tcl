@@ -5,8 +5,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed database after its repair on extracted parasitics
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage [setting FLOW_ROUTED_STAGE 6_eco]
 set_propagated_clock [all_clocks]
 
 # ==========================================================================

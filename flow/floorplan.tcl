@@ -80,12 +80,17 @@ set core_area   [expr {$cell_area / $target_utilization + $macro_area}]
 set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
-# From RTL freeze on, the outline is fixed and given as "width height" in
-# um, so that a later netlist keeps the base revision's core and pins.
-set frozen_core [setting FLOW_CORE_SIZE ""]
-if {$frozen_core ne ""} {
+# The outline is frozen with the RTL: the formula above, on the frozen
+# netlist's A of 557,891.7 um2, gave this core, and every later netlist
+# keeps it and the pins. FLOW_CORE_SIZE=formula sizes the core from the
+# formula again, as before the freeze.
+set formula_core [list $core_width $core_height]
+set frozen_core [setting FLOW_CORE_SIZE "1473.60 1050.84"]
+if {$frozen_core ne "formula"} {
     lassign $frozen_core core_width core_height
 }
+puts [format "formula core %.2f x %.2f um, core used %.2f x %.2f um" \
+    {*}$formula_core $core_width $core_height]
 
 # The margins hold the pins and keep the core on the site and track grid.
 set margin_x [expr {24 * $site_width}]

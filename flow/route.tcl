@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_cts
@@ -82,23 +83,7 @@ if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
 # Detailed route
 # ==========================================================================
 
-# The layers are those of set_routing_layers, Metal2 to Metal5, and the
-# router reaches the cells' Metal1 pins from them.
-set route_options [list -droute_end_iter 64 -verbose 1]
-
-detailed_route {*}$route_options \
-    -output_drc $report_dir/6_route_drc.rpt \
-    -output_maze $report_dir/6_route_maze.log
-
-# Longer wires than the global route foresaw can break antenna rules again.
-# Each round repairs them and routes again.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
-    detailed_route {*}$route_options \
-        -output_drc $report_dir/6_route_drc_$round.rpt \
-        -output_maze $report_dir/6_route_maze.log
-}
-check_antennas -report_file $report_dir/6_route_antennas.rpt
+route_in_detail 6_route
 
 # ==========================================================================
 # Routed database

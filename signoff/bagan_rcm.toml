@@ -7,10 +7,14 @@ include = "signoff/bagan_rcm.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout run folder; make passes its FLOW_DIR with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,329 @@
+# ==========================================================================
+# eco.tcl
+# Repair of the routed database on its extracted parasitics
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
+
+set ::clock_tree_built 1
+load_stage 6_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+
+# The routed wires' parasitics, extracted by flow/extract.tcl in a session
+# of their own, at both corners. Nets that the repair adds or changes fall
+# back to the placement estimate.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/6_route.spef
+}
+
+# The earlier stages time the memories' input pins with 0.25 ns of hold
+# uncertainty, for the routed slews that they could not see yet. Here the
+# slews are extracted, so the pins take the clock's own 0.05 ns again.
+set tables [get_cells * -filter "ref_name == $::sram_name"]
+set_clock_uncertainty -hold 0.05 [get_pins -of_objects $tables -filter "lib_pin_name == A_CLK"]
+
+report_stage 6_eco_before
+
+# ==========================================================================
+# Snapshot
+# ==========================================================================
+
+# Every cell's master and place, and every net's pins, so that the nets
+# whose wires no longer fit can be found after the repair.
+proc cell_key {inst} {
+    set box [$inst getBBox]
+    return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+
+proc net_key {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_key $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set nets_before [$net getName] [net_key $net]
+}
+
+global_route -start_incremental
+
+# ==========================================================================
+# Slew and load limits on the extracted wires
+# ==========================================================================
+
+# repair_design sizes new wires from the placement estimate, and on a
+# routed net it sees no wire at all (EST-0027), so it misses a long routed
+# net. Each pin over its slew or load limit on the extracted wires is
+# mended here: a standard-cell driver takes the next larger drive of its
+# own function, and a memory output, which cannot be sized, hands its
+# loads to a buffer beside the pin.
+proc electrical_violators {} {
+    set file $::report_dir/6_eco_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+    set stream [open $file]
+    set pins {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            close $stream
+            error "eco: report line not understood: $line"
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+proc larger_drive {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+        return ""
+    }
+    foreach bigger {2 4 8 16} {
+        if {$bigger > $size && [llength [get_lib_cells -quiet */$stem$bigger]]} {
+            return $stem$bigger
+        }
+    }
+    return ""
+}
+
+# Sign-off's slow corner takes 1.12 times the extracted capacitance (the
+# maximum RC), and read the memory input slews up to 11% above this
+# session (run r10: 0.737 ns where this read 0.665 ns). The memory inputs
+# are therefore held to 85% of their limit, the 0.5952 ns of the memory's
+# slow Liberty.
+set table_slew_limit [expr {[setting FLOW_ECO_TABLE_SLEW_FRACTION 0.85] * 0.5952}]
+
+proc table_slew_violators {} {
+    set pins {}
+    foreach table [get_cells * -filter "ref_name == $::sram_name"] {
+        foreach pin [get_pins -of_objects $table -filter "direction == input && lib_pin_name != A_CLK"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $::table_slew_limit} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+
+# For the same reason the memory output loads read about 11% below
+# sign-off's, so those are held to 85% of the memory's 64 fF.
+set table_load_limit [expr {[setting FLOW_ECO_TABLE_LOAD_FRACTION 0.85] * 0.064e-12}]
+
+proc table_load_violators {} {
+    set pins {}
+    foreach table [get_cells * -filter "ref_name == $::sram_name"] {
+        foreach pin [get_pins -of_objects $table -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            if {[$net capacitance [sta::cmd_scene] max] > $::table_load_limit} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+
+# A place beside a memory pin, outside the memory's halo, on the side that
+# faces the core's middle
+proc beside_pin {iterm} {
+    set box [$iterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+        set y [expr {[ord::dbu_to_microns [$box yMin]] - 14.0}]
+    } else {
+        set y [expr {[ord::dbu_to_microns [$box yMax]] + 14.0}]
+    }
+    return [list $x $y]
+}
+
+proc db_iterm {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+# The loads of a driver, without the antenna diodes on its net
+proc signal_loads {driver} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+# A new buffer that takes the given loads over from their driver
+proc buffer_loads {loads location} {
+    set name eco_buffer_$::eco_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -buffer_name $name -net_name eco_net_$::eco_buffers -location $location
+    incr ::eco_buffers
+    return $name
+}
+
+set ::eco_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+    set violators [lsort -unique [concat [electrical_violators] [table_slew_violators] [table_load_violators]]]
+    puts "eco: round $round, [llength $violators] pins over a slew or load limit"
+    if {![llength $violators]} break
+
+    # One repair for each driver, whichever of its pins is over; the memory
+    # inputs among them are kept for a driver that cannot be sized up.
+    set drivers [dict create]
+    set table_loads [dict create]
+    foreach pin_name $violators {
+        set pin [get_pins $pin_name]
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $driver] != 1} {
+            error "eco: $pin_name has [llength $driver] drivers"
+        }
+        set driver_name [get_full_name $driver]
+        dict set drivers $driver_name $driver
+        if {[get_property $pin direction] eq "input" && [[[[db_iterm $pin] getInst] getMaster] isBlock]} {
+            dict lappend table_loads $driver_name $pin
+        }
+    }
+
+    dict for {driver_name driver} $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            # A memory output cannot be sized: a buffer beside the pin takes
+            # its loads.
+            set loads [signal_loads $driver]
+            set buffer [buffer_loads $loads [beside_pin [db_iterm $driver]]]
+            puts "eco: $driver_name drives its [llength $loads] loads through $buffer"
+            continue
+        }
+        set target [larger_drive $master]
+        if {$target ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $target]
+            puts "eco: [$inst getName] $master to $target"
+            continue
+        }
+        # No larger drive, as for the hold delay cells: each memory input
+        # over its limit gets a buffer beside it, and otherwise a buffer
+        # beside the driver takes all its loads.
+        if {[dict exists $table_loads $driver_name]} {
+            foreach pin [dict get $table_loads $driver_name] {
+                set buffer [buffer_loads [list $pin] [beside_pin [db_iterm $pin]]]
+                puts "eco: [get_full_name $pin] is driven through $buffer, since $master has no larger drive"
+            }
+        } else {
+            set loads [signal_loads $driver]
+            set box [$inst getBBox]
+            set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+            set buffer [buffer_loads $loads $location]
+            puts "eco: $driver_name drives its [llength $loads] loads through $buffer, since $master has no larger drive"
+        }
+    }
+}
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# Setup at the slow corner and hold at both. The margins are small, since
+# the parasitics are those that sign-off extracts with the same rules.
+# repair_design is left out: on a routed net it sees no wire (EST-0027),
+# and in run r10 it put a buffer 1 on a routed net of 79 fF, whose slew
+# then broke the memory input's limit.
+set setup_margin [setting FLOW_ECO_SETUP_MARGIN 0.03]
+set hold_margin  [setting FLOW_ECO_HOLD_MARGIN 0.03]
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only cells that the repair added or resized move: the rest are locked
+# while they are legalized.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==========================================================================
+# Nets to route again
+# ==========================================================================
+
+# A net is routed again when it is new, when its pins changed, or when a
+# cell on it was added, moved or resized.
+set touched_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
+        dict set touched_cells $name 1
+    }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched_cells] cells added, moved or resized, $rerouted nets to route again"
+
+global_route -end_incremental \
+    -congestion_report_file $report_dir/6_eco_congestion.rpt \
+    -verbose
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+route_in_detail 6_eco
+
+# ==========================================================================
+# Repaired database
+# ==========================================================================
+
+global_connect
+save_stage 6_eco
+write_def $flow_dir/6_eco.def
