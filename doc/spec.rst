@@ -577,6 +577,25 @@ revision adds about 8% of cells and lands near 56%. Timing repair and the
 clock tree add 15 to 20% to the placed area, so the routed base fills about
 61% of the free area and the final revision about 66%.
 
+The frozen outline is listed in the following table, from the netlist of
+the frozen RTL (run r11). The floorplan script takes it as its default core
+size, so every later netlist keeps the base revision's core and pins.
+
+========================================  ======================================
+Item                                      Value
+========================================  ======================================
+A, frozen base netlist                    557,891.7 um\ :sup:`2`
+core                                      1,473.60 x 1,050.84 um (1.402:1)
+die                                       1,496.64 x 1,073.52 um
+die area                                  1,606,672.97 um\ :sup:`2`
+utilization, base                         52.13%
+utilization, final revision               58.07% (A = 621,446.5 um\ :sup:`2`)
+routed standard-cell area, base           672,333 um\ :sup:`2` (62.8% of the free area)
+========================================  ======================================
+
+The final revision lands above the planned 56%, since its previous-crossing
+store adds 793 flops where the estimate allowed for about 8% of cells.
+
 6.2 Placement
 -------------
 

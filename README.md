@@ -9,7 +9,7 @@ quality order, and returns three 192-bit match words ten cycles later. It is
 one flat level, `bagan_rcm`, in IHP SG13G2 at 120.24 MHz (8.3167 ns), three
 core cycles per crossing, with a 20 MHz register ring for masks and tables.
 
-![Routed layout, run r08](runs/r08_final.png)
+![Routed layout, run r11](runs/r11_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, and the review findings with their coverage are in
@@ -17,58 +17,70 @@ The specification is `doc/spec.rst`, the port and register datasheet is
 
 ## Status
 
-The design is **not signed off**. The second full sign-off run (run r09,
-RTL of commit `cebc731`, flow of commit `7dcdab4`) gives SIGNOFF FAIL with
-only setup on one builder path, one SRAM slew pin, one SRAM load pin and
-the unwritten run record open, each listed with its figure and cause in
-`signoff/pending`. Bench, gate simulation, equivalence, RTL match,
-crossings, clocks, hold, parasitics, power, IR drop, routing, antennas, DRC
-and LVS pass. RTL freeze is not declared: the worst setup path calls for an
-RTL change first (below).
+The RTL is frozen, and the base revision's layout gives **SIGNOFF PASS**:
+run r11 (RTL of commit `01b1bb6`, flow of the commit that adds
+`runs/r11_freeze_signoff.rst`) passed all 30 checks that apply, in both
+modes at the three corners: bench, coverage, mutants, gate simulation,
+equivalence, RTL match, crossings, clocks, setup, hold, slew, load and
+fanout, parasitics, power, IR drop, grid, routing, antennas, DRC, LVS,
+goals and the run record in `runs/signoff.csv`. The project's own checks
+(clock report, scan shift, four-state run, floorplan check,
+final-revision bench) passed on the same databases. That run was made
+stage by stage in one build folder; one `make signoff` from a clean
+checkout, which is what signs the design off, has not been run yet.
+
+RTL freeze: the RTL of commit `01b1bb6` is frozen. Its scan-inserted
+netlist has a cell area A of 557,891.7 um2 (27,210 cells without ABC's
+buffers and the memories, 5,284 scan flops, each tie cell counted once for
+every pin that it ties). The utilization formula at 52% gives a core of
+1,473.60 x 1,050.84 um (1.402:1) and a die of 1,496.64 x 1,073.52 um, or
+1,606,673 um2; `flow/floorplan.tcl` uses that outline from now on
+(`FLOW_CORE_SIZE`). After freeze, an RTL change needs a reason from a
+report, a review or a failing test.
 
 The targets of the specification and the measured results are listed in the
 following table.
 
 | Target                          | Specification               | Measured                                  | Source |
 |---------------------------------|-----------------------------|-------------------------------------------|--------|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | -0.057 ns on 1 endpoint (builder stage 1) | run r09, sign-off |
-| Placed timing before routing    | WNS no worse than -0.42 ns  | +0.357 ns, TNS 0                          | run r04 |
-| Hold at every corner            | slack >= 0                  | +0.064 ns worst (fast)                    | run r09, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | +0.259 ns (layer 1 memory read)           | run r11, sign-off |
+| Placed timing before routing    | WNS no worse than -0.42 ns  | +0.358 ns, TNS 0                          | run r11 |
+| Hold at every corner            | slack >= 0                  | +0.046 ns worst (fast), both modes        | run r11, sign-off |
 | Latency, last strip to last match word | at most 12 cycles    | 10 cycles, base and final revision        | bench, workload run |
 | Throughput                      | 3 cycles per crossing       | 3.000, base and final revision            | bench, workload run |
-| Size                            | about 29,000 cells          | 27,510 cells at PHI_CLUSTERS = 3 (28,819 with ABC buffers and memories) | run r01, sign-off size |
-| Utilization (own formula)       | 52% at RTL freeze           | 52.13% (not yet frozen)                   | run r04, check_floorplan |
-| Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r08 |
-| Global route overflow           | 0                           | 0                                         | run r09 |
-| DRC, LVS, antennas              | clean                       | clean                                     | run r09, sign-off |
-| Clock skew, SRAM to its read registers | under 100 ps         | 82 ps worst                               | run r08, clock_report.tcl |
-| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.88 mW | run r09, sign-off |
-| Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | sign-off mutants |
-| Coverage                        | 90% lines and branches      | 100% and 100%                             | sign-off coverage |
-| Scan chains                     | 7 on clk, 1 on ring_clk     | 6 x 713, 709 and 300 flops, all shift     | scan_shift_sim on the placed netlist |
+| Size                            | about 29,000 cells          | 27,210 cells at PHI_CLUSTERS = 3; final revision 28,956 | synthesis, runs r01 and r11 |
+| Utilization (own formula)       | 52% at RTL freeze, final near 56% | 52.13% base, 58.07% final revision in the base outline | run r11, floorplan.tcl |
+| Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r11, frozen |
+| Global route overflow           | 0                           | 0                                         | run r11 |
+| DRC, LVS, antennas              | clean                       | clean: 0 DRC, LVS match, 0 antenna faults | run r11, sign-off |
+| Clock skew, SRAM to its read registers | under 100 ps         | 75 ps worst (layer 1, slow)               | run r11, clock_report.tcl |
+| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.86 mW | run r11, sign-off |
+| Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | run r11, sign-off mutants |
+| Coverage                        | 90% lines and branches      | 100% and 100%                             | run r11, sign-off coverage |
+| Scan chains                     | 7 on clk, 1 on ring_clk     | 7 x 712 and 300 flops, all shift          | run r11, scan_shift_sim on the routed netlist |
 
-Closed: specification, interface datasheet, reference model, full RTL,
-testbench, the choice of `PHI_CLUSTERS`, constraints for both modes, the
-flow to GDS with scan chains and clock trees, the floorplan, clock, scan
+Closed: specification, interface datasheet, reference model, full RTL and
+its freeze, testbench, the choice of `PHI_CLUSTERS`, constraints for both
+modes, the flow to GDS with scan chains, clock trees and a repair stage on
+the routed database's extracted parasitics, the floorplan, clock, scan
 shift and four-state checks, the pin order file, and the final-revision
 patch with its bench.
 
-Open, in the order planned:
+Open:
 
-1. Builder stage 1 misses setup by 0.057 ns at sign-off: the registered
-   mask select drives 256 mask gates through a buffer tree of about 1.8 ns.
-   The RTL fix is to register each builder's selected mask, with the mask
-   commit moved so that a crossing still sees one mask version. It comes
-   before RTL freeze, and the outline is then set from the frozen netlist.
-2. One SRAM A_DOUT load (69.6 fF against 64) and one A_DIN slew (0.686 ns
-   against 0.595): an ECO stage on the routed database. The flow-only
-   0.25 ns hold uncertainty at the SRAM clock pins, which closed hold in
-   r09 at the cost of about 2,500 hold cells, is to be replaced by an ECO
-   hold fix on extracted parasitics.
-3. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
-   real bump or pad positions are to be given as sources.
-4. `runs/signoff.csv` once the layout closes, and the final revision's own
-   layout run in the base outline.
+1. A whole `make signoff` run from a clean checkout against the recorded
+   `runs/signoff.csv`; run r11 was made stage by stage in one build folder.
+2. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
+   chip's real supply points are to be given as sources, with the drop
+   budget shared between the levels.
+3. The final revision's own layout run in the frozen outline and pins, with
+   its own sign-off configuration. Its netlist fills 58.07% of the base
+   outline, above the plan's 56%.
+4. The tree stage repairs hold with a 0.15 ns margin, and the flow times
+   the memory clock pins with 0.25 ns more hold uncertainty up to the
+   routed database; together they gave 1,950 hold cells in run r11, and
+   the share of each was not measured. Hold at the memories could be left
+   to the repair stage on extracted parasitics instead.
 
 Survivors of the mutant draws that no port-level test can show are
 explained here. The quality order treating an absent slot 0 as valid changes
@@ -85,9 +97,11 @@ targets in about six minutes: `model-test`, `check-cases`, `bench`,
 floorplan, grid and placement), `check-floorplan`, `early` (`signoff run
 --early` on the placed database) and `scan-sim`, and ends with a line
 `N passed, N failed`. `make signoff` rebuilds the level from a clean
-checkout to GDS and runs the sign-off command and the project's own checks
-(clock report, scan shift on the final netlist, four-state run, floorplan
-check, final-revision figures); it takes about an hour on 8 threads.
+checkout to GDS (synthesis, floorplan, grid, placement, clock trees,
+routing, extraction, the repair stage on the routed database, fill and
+GDS) and runs the sign-off command and the project's own checks (clock
+report, scan shift on the final netlist, four-state run, floorplan check,
+final-revision figures); it takes about an hour on 8 threads.
 
 ## Tools
 
