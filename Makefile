@@ -21,7 +21,7 @@ FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        cts route eco finish final-tree final-bench ci signoff clean
+        cts route eco finish handoff final-tree final-bench ci signoff clean
 
 all: place
 
@@ -39,6 +39,7 @@ help:
 	@echo "make ci               everything that CI runs"
 	@echo "make cts route eco finish"
 	@echo "                      clock tree, routing, repair on extracted parasitics, fill and GDS"
+	@echo "make handoff          hand-off views: GDS, abstract LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
 
 # ==========================================================================
@@ -159,6 +160,16 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(FLOW_D
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/finish.inputs
 	openroad -exit -no_init flow/finish.tcl > $(FLOW_DIR)/finish.log
+
+# Hand-off views in $(FLOW_DIR)/handoff, one timing corner a session
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+
+handoff: $(HANDOFF_DIR)/bagan_rcm_fast.lib
+
+$(HANDOFF_DIR)/bagan_rcm_fast.lib: $(FLOW_DIR)/final.gds flow/handoff.tcl
+	for corner in slow typ fast; do \
+	    FLOW_HANDOFF_CORNER=$$corner openroad -exit -no_init flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log; \
+	done
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_PLACED=$(FLOW_DIR)/4_place.odb CHECK_FLOORPLAN=$(FLOW_DIR)/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl

@@ -3,9 +3,9 @@
 .. Registered masks, the routed-database repair stage and its trials
 .. ==========================================================================
 
-======================================================
+========================================================
 Run r10: Registered Masks and the Routed-Database Repair
-======================================================
+========================================================
 
 1 What was run
 ==============

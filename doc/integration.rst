@@ -1,0 +1,148 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes of the bagan_rcm level
+.. ==========================================================================
+
+============================
+Bagan-RCM Integration Notes
+============================
+
+1 Scope
+=======
+
+These notes give what the parent level needs to place, connect, time and
+test ``bagan_rcm``. Ports, word formats, registers and resets are specified
+in the Bagan-RCM Interface Datasheet, and the plan in the Bagan-RCM
+Specification. Figures are those of run r11, the frozen base revision
+after its repair stage, unless a row says otherwise.
+
+2 Views
+=======
+
+``make handoff`` writes the hand-off views from the routed database into
+``build/flow/handoff``, one timing corner a session, by
+``flow/handoff.tcl``. The views are listed in the following table.
+
+================================  =============================================================
+File                              Content
+================================  =============================================================
+``bagan_rcm.gds``                 layout, the kit's cells and the six table memories merged
+``bagan_rcm.lef``                 abstract: outline, signal and supply pins, obstructions
+``bagan_rcm.v``                   routed netlist without fill cells
+``bagan_rcm.spef``                parasitics of the flow's own extraction, nominal
+``bagan_rcm_slow.lib``            timing model, func mode, slow corner (1.08 V, 125 C)
+``bagan_rcm_typ.lib``             timing model, func mode, typical corner (1.20 V, 25 C)
+``bagan_rcm_fast.lib``            timing model, func mode, fast corner (1.32 V, -40 C)
+``bagan_rcm_func_<corner>.sdc``   the func constraints with every value evaluated at the corner
+================================  =============================================================
+
+The timing models are written without the port drivers, which the parent
+gives, and on the nominal extraction, while sign-off times the slow corner
+with 1.12 times the extracted capacitance. Their slow arcs are therefore a
+little optimistic; a flat timing run at the parent level with sign-off's
+parasitics is the reference. No model is written for ``scan_shift``.
+
+3 Outline, pins and layers
+==========================
+
+The block is a rectangle, and its figures are listed in the following
+table.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+die                         1,496.64 x 1,073.52 um (1,606,673 um\ :sup:`2`)
+core                        1,473.60 x 1,050.84 um, inset 11.52 um east
+                            and west, 11.34 um north and south
+signal pins                 674, on Metal2 to Metal5, by edge as in the
+                            specification's pin table; the order is frozen
+signal layers               Metal1 to Metal5; the abstract obstructs them all
+supply pins                 ``VDD``, ``VSS`` on TopMetal2
+==========================  ===============================================
+
+The supply pins are horizontal TopMetal2 straps 2.2 um wide across the
+whole width, one net every 37.8 um and each net every 75.6 um, with pin
+shapes at both the west and the east edge. Below them, TopMetal1 straps at
+the same pitch run north to south, and the six memories take their
+supplies through Metal5 stripes over their Metal4 pins. The parent joins
+the straps at the edges or continues them over the block; it routes
+nothing of its own over the block below TopMetal2.
+
+4 Clocks
+========
+
+``clk`` runs at 8.3167 ns (120.24 MHz) and ``ring_clk`` at 50 ns or slower,
+never faster than ``clk``. The clock trees' insertion delays, from the clock pin to the register
+clock pins, are listed in the following table, from
+``scripts/clock_report.tcl`` on the extracted routed database. The mean is
+over all registers of the clock, and the last two columns give the
+earliest and latest of the registers at the ports.
+
+============  =========  =========  ==========  ===============  ===============
+Clock         Corner     Registers  Mean (ns)   Port min (ns)    Port max (ns)
+============  =========  =========  ==========  ===============  ===============
+``clk``       slow       4,984      2.218       2.032            2.394
+``clk``       typical    4,984      1.430       1.314            1.544
+``clk``       fast       4,984      0.989       0.909            1.071
+``ring_clk``  slow       300        1.070       1.049            1.057
+``ring_clk``  typical    300        0.679       0.663            0.672
+``ring_clk``  fast       300        0.463       0.454            0.458
+============  =========  =========  ==========  ===============  ===============
+
+The port budgets of the specification count from the mean register clock
+arrival of each clock: an input must be stable from that arrival for its
+minimum budget (0 ns) and reach the pin within its maximum budget after it
+(3.3 ns for ``strip_*``, 4.2 ns for ``seg_*``, 40% of the period for the
+ring and test inputs); an output leaves within the period less its budget
+(3.7 ns for ``match_*``). The parent therefore launches into the block, and
+captures from it, with its own clock tree balanced to these arrivals, or
+reads the arcs of the timing models, which include them.
+
+5 Resets and start-up
+=====================
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through two-stage synchronizers in each domain. Each must be held low for
+at least 150 ns and for at least three ``ring_clk`` cycles. Either may be
+asserted alone; what each clears is specified in the Bagan-RCM Interface
+Datasheet, sections 6.3 and 8.
+The tables are not reset and must be written through the ring after power
+up.
+
+6 Test
+======
+
+Scan shifts at a 40 ns clock on both clock pins, with ``scan_mode`` and
+``scan_en`` high (mode ``scan_shift``). ``scan_mode``
+takes the reset synchronizers out of the reset path and holds the memories
+disabled. The chains are listed in the following table, from
+``scripts/scan_shift_sim`` on the routed netlist.
+
+==========  ====================================  ============  ========
+Chains k    Ports                                 Clock         Flops
+==========  ====================================  ============  ========
+0 to 6      ``scan_in[k]`` to ``scan_out[k]``     ``clk``       712 each
+7           ``scan_in[7]`` to ``scan_out[7]``     ``ring_clk``  300
+==========  ====================================  ============  ========
+
+The clock gates take ``scan_en`` on their test enable. No chain changes
+clock, and none ends on a synchronizer's first stage.
+
+7 Power
+=======
+
+The power of the workload run is 9.86 mW, of which the clock trees take
+4.25 mW and the memories 2.01 mW (run r11, sign-off's power check on the
+bench's activity). The static IR drop is 0.054% (0.64 mV) with both
+supplies held ideal at every TopMetal2 pin shape, so it is the block's own
+share only. The specification's 3% per rail is shared between the levels:
+the parent's grid up to the block's straps takes the rest, and its drop
+adds to the block's.
+
+8 Not covered
+=============
+
+The abstract and the timing models were written by the flow's own script
+and were not compared with the GDS or with flat timing by a second tool.
+The parent-level grid, the real supply sources and the flat timing across
+the boundary are the parent level's work.

@@ -12,8 +12,9 @@ core cycles per crossing, with a 20 MHz register ring for masks and tables.
 ![Routed layout, run r11](runs/r11_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
-`doc/interface.rst`, and the review findings with their coverage are in
-`doc/design_review.rst`. Run records and the run table are in `runs/`.
+`doc/interface.rst`, the integration notes are `doc/integration.rst`, and
+the review findings with their coverage are in `doc/design_review.rst`. Run
+records and the run table are in `runs/`.
 
 ## Status
 
@@ -101,7 +102,9 @@ checkout to GDS (synthesis, floorplan, grid, placement, clock trees,
 routing, extraction, the repair stage on the routed database, fill and
 GDS) and runs the sign-off command and the project's own checks (clock
 report, scan shift on the final netlist, four-state run, floorplan check,
-final-revision figures); it takes about an hour on 8 threads.
+final-revision figures); it takes about an hour on 8 threads. `make
+handoff` then writes the hand-off views (GDS, abstract LEF, Liberty at
+three corners, netlist, SPEF and evaluated SDC) into `build/flow/handoff`.
 
 ## Tools
 
@@ -122,7 +125,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK in
 | `flow/`        | synthesis settings and the layout stages |
 | `scripts/`     | the project's own checks |
 | `signoff/`     | sign-off configuration and locked limits |
-| `doc/`         | specification, interface datasheet, design review |
+| `doc/`         | specification, interface datasheet, integration notes, design review |
 | `runs/`        | run table, run records, layout pictures |
 | `eco/`         | the final-revision patch and the script that applies it to a copy |
 
