@@ -26,6 +26,7 @@ r08    3             sign-off            -0.029     -0.037     -0.082     0     
 r09    3             sign-off            -0.057     -0.057     +0.064     0         0      681,275
 r10    3             sign-off            +0.366     0          +0.081     0         0      700,351
 r11    3             sign-off, freeze    +0.259     0          +0.046     0         0      672,333
+r12    3, final      placement           +0.336     0          --         --        --     649,739
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -38,4 +39,5 @@ router's markers in run r07 and the kit's deck from run r08 on. Run r05
 was not kept, and the layouts of runs r06 and r07 are in
 ``build/flow_cts``. Run r10 had registered masks that the frozen RTL does
 not keep, and run r11 is the layout of the frozen RTL in its frozen
-outline; both passed through the repair stage on the routed database.
+outline; both passed through the repair stage on the routed database. Run
+r12 places the final revision in the frozen outline.

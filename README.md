@@ -75,8 +75,9 @@ Open:
    chip's real supply points are to be given as sources, with the drop
    budget shared between the levels.
 3. The final revision's own layout run in the frozen outline and pins, with
-   its own sign-off configuration. Its netlist fills 58.07% of the base
-   outline, above the plan's 56%.
+   its own sign-off configuration. Placed there (run r12), it fills 58.07%
+   of the outline, above the plan's 56%, so the floorplan check's
+   utilization band (51 to 57%) fails on it; placed setup is +0.336 ns.
 4. The tree stage repairs hold with a 0.15 ns margin, and the flow times
    the memory clock pins with 0.25 ns more hold uncertainty up to the
    routed database; together they gave 1,950 hold cells in run r11, and
