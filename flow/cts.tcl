@@ -117,6 +117,10 @@ set cluster_diameter [setting FLOW_CTS_CLUSTER_DIAMETER 60]
 set buffer_distance  [setting FLOW_CTS_BUFFER_DISTANCE 100]
 set branch_distance  [setting FLOW_CTS_BRANCH_DISTANCE 10]
 
+# The tree builder gave different trees from one placement on 8 threads
+# (run r11 and its rebuild from a clean checkout), so it runs on one
+# thread, and the stage repeats exactly.
+set_thread_count 1
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable \
@@ -125,6 +129,7 @@ clock_tree_synthesis \
     -distance_between_buffers $buffer_distance \
     -branching_point_buffers_distance $branch_distance \
     -repair_clock_nets
+set_thread_count $threads
 
 # ==========================================================================
 # Table memory clocks on the register tree
