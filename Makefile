@@ -16,6 +16,11 @@ ORFS_RESULT  := $(FLOW_DIR)/orfs/results/ihp-sg13g2/bagan_rcm/base
 
 export FLOW_DIR FLOW_THREADS
 
+# The layout stages run without address-space randomization: the clock
+# tree builder's trees followed the process's memory layout, on one thread
+# as on eight (run r13), and with it fixed they repeat.
+STAGE := setarch $(shell uname -m) -R openroad -exit -no_init
+
 RTL_FILES  := $(sort $(wildcard rtl/*.v))
 FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
@@ -138,28 +143,28 @@ eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.inputs
-	openroad -exit -no_init flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log
+	$(STAGE) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/grid.inputs
-	openroad -exit -no_init flow/grid.tcl > $(FLOW_DIR)/grid.log
+	$(STAGE) flow/grid.tcl > $(FLOW_DIR)/grid.log
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/place.inputs
-	openroad -exit -no_init flow/place.tcl > $(FLOW_DIR)/place.log
+	$(STAGE) flow/place.tcl > $(FLOW_DIR)/place.log
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/cts.inputs
-	openroad -exit -no_init flow/cts.tcl > $(FLOW_DIR)/cts.log
+	$(STAGE) flow/cts.tcl > $(FLOW_DIR)/cts.log
 
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/route.inputs
-	openroad -exit -no_init flow/route.tcl > $(FLOW_DIR)/route.log
+	$(STAGE) flow/route.tcl > $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/6_route.spef: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/extract.inputs
-	FLOW_EXTRACT_STAGE=6_route openroad -exit -no_init flow/extract.tcl > $(FLOW_DIR)/extract.log
+	FLOW_EXTRACT_STAGE=6_route $(STAGE) flow/extract.tcl > $(FLOW_DIR)/extract.log
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(FLOW_DIR)/eco.inputs
-	openroad -exit -no_init flow/eco.tcl > $(FLOW_DIR)/eco.log
+	$(STAGE) flow/eco.tcl > $(FLOW_DIR)/eco.log
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/finish.inputs
-	openroad -exit -no_init flow/finish.tcl > $(FLOW_DIR)/finish.log
+	$(STAGE) flow/finish.tcl > $(FLOW_DIR)/finish.log
 
 # Hand-off views in $(FLOW_DIR)/handoff, one timing corner a session
 HANDOFF_DIR := $(FLOW_DIR)/handoff
@@ -168,7 +173,7 @@ handoff: $(HANDOFF_DIR)/bagan_rcm_fast.lib
 
 $(HANDOFF_DIR)/bagan_rcm_fast.lib: $(FLOW_DIR)/final.gds flow/handoff.tcl
 	for corner in slow typ fast; do \
-	    FLOW_HANDOFF_CORNER=$$corner openroad -exit -no_init flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log; \
+	    FLOW_HANDOFF_CORNER=$$corner $(STAGE) flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log; \
 	done
 
 check-floorplan: $(FLOW_DIR)/4_place.odb

@@ -119,7 +119,8 @@ set branch_distance  [setting FLOW_CTS_BRANCH_DISTANCE 10]
 
 # The tree builder gave different trees from one placement on 8 threads
 # (run r11 and its rebuild from a clean checkout), so it runs on one
-# thread, and the stage repeats exactly.
+# thread. It still followed the process's memory layout (run r13), so make
+# runs every stage without address-space randomization.
 set_thread_count 1
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
