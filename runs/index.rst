@@ -27,6 +27,7 @@ r09    3             sign-off            -0.057     -0.057     +0.064     0     
 r10    3             sign-off            +0.366     0          +0.081     0         0      700,351
 r11    3             sign-off, freeze    +0.259     0          +0.046     0         0      672,333
 r12    3, final      placement           +0.336     0          --         --        --     649,739
+r13    3             sign-off, clean     +0.268     0          +0.048     0         0      672,373
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -40,4 +41,5 @@ was not kept, and the layouts of runs r06 and r07 are in
 ``build/flow_cts``. Run r10 had registered masks that the frozen RTL does
 not keep, and run r11 is the layout of the frozen RTL in its frozen
 outline; both passed through the repair stage on the routed database. Run
-r12 places the final revision in the frozen outline.
+r12 places the final revision in the frozen outline, and run r13 rebuilds
+the frozen base from clean checkouts; its row gives the recorded rebuild.

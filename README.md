@@ -18,17 +18,17 @@ records and the run table are in `runs/`.
 
 ## Status
 
-The RTL is frozen, and the base revision's layout gives **SIGNOFF PASS**:
-run r11 (RTL of commit `01b1bb6`, flow of the commit that adds
-`runs/r11_freeze_signoff.rst`) passed all 30 checks that apply, in both
-modes at the three corners: bench, coverage, mutants, gate simulation,
+The RTL is frozen, and the base revision is **signed off**: `make signoff`
+from a clean checkout of commit `8e50bbb` (run r13, step 4) rebuilt the
+level to GDS and gave SIGNOFF PASS with all 29 checks that apply, in both
+modes at the three corners (bench, coverage, mutants, gate simulation,
 equivalence, RTL match, crossings, clocks, setup, hold, slew, load and
 fanout, parasitics, power, IR drop, grid, routing, antennas, DRC, LVS,
-goals and the run record in `runs/signoff.csv`. The project's own checks
-(clock report, scan shift, four-state run, floorplan check,
-final-revision bench) passed on the same databases. That run was made
-stage by stage in one build folder; one `make signoff` from a clean
-checkout, which is what signs the design off, has not been run yet.
+goals and the run record in `runs/signoff.csv`), and the project's own
+checks (clock report, scan shift, four-state run, floorplan check,
+final-revision bench) passed. The figures below are those of that
+rebuild, which repeats the recorded one (run r13, step 2). Run r11 first
+reached SIGNOFF PASS, built stage by stage.
 
 RTL freeze: the RTL of commit `01b1bb6` is frozen. Its scan-inserted
 netlist has a cell area A of 557,891.7 um2 (27,210 cells without ABC's
@@ -44,21 +44,21 @@ following table.
 
 | Target                          | Specification               | Measured                                  | Source |
 |---------------------------------|-----------------------------|-------------------------------------------|--------|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | +0.259 ns (layer 1 memory read)           | run r11, sign-off |
-| Placed timing before routing    | WNS no worse than -0.42 ns  | +0.358 ns, TNS 0                          | run r11 |
-| Hold at every corner            | slack >= 0                  | +0.046 ns worst (fast), both modes        | run r11, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | +0.268 ns (memory read)                   | run r13, sign-off |
+| Placed timing before routing    | WNS no worse than -0.42 ns  | +0.358 ns, TNS 0                          | run r13 |
+| Hold at every corner            | slack >= 0                  | +0.048 ns worst (fast), both modes        | run r13, sign-off |
 | Latency, last strip to last match word | at most 12 cycles    | 10 cycles, base and final revision        | bench, workload run |
 | Throughput                      | 3 cycles per crossing       | 3.000, base and final revision            | bench, workload run |
 | Size                            | about 29,000 cells          | 27,210 cells at PHI_CLUSTERS = 3; final revision 28,956 | synthesis, runs r01 and r11 |
 | Utilization (own formula)       | 52% at RTL freeze, final near 56% | 52.13% base, 58.07% final revision in the base outline | run r11, floorplan.tcl |
 | Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r11, frozen |
-| Global route overflow           | 0                           | 0                                         | run r11 |
-| DRC, LVS, antennas              | clean                       | clean: 0 DRC, LVS match, 0 antenna faults | run r11, sign-off |
+| Global route overflow           | 0                           | 0                                         | run r13 |
+| DRC, LVS, antennas              | clean                       | clean: 0 DRC, LVS match, 0 antenna faults | run r13, sign-off |
 | Clock skew, SRAM to its read registers | under 100 ps         | 75 ps worst (layer 1, slow)               | run r11, clock_report.tcl |
-| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.86 mW | run r11, sign-off |
-| Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | run r11, sign-off mutants |
-| Coverage                        | 90% lines and branches      | 100% and 100%                             | run r11, sign-off coverage |
-| Scan chains                     | 7 on clk, 1 on ring_clk     | 7 x 712 and 300 flops, all shift          | run r11, scan_shift_sim on the routed netlist |
+| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.87 mW | run r13, sign-off |
+| Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | run r13, sign-off mutants |
+| Coverage                        | 90% lines and branches      | 100% and 100%                             | run r13, sign-off coverage |
+| Scan chains                     | 7 on clk, 1 on ring_clk     | 7 x 712 and 300 flops, all shift          | run r13, scan_shift_sim on the routed netlist |
 
 Closed: specification, interface datasheet, reference model, full RTL and
 its freeze, testbench, the choice of `PHI_CLUSTERS`, constraints for both
@@ -69,16 +69,14 @@ patch with its bench.
 
 Open:
 
-1. A whole `make signoff` run from a clean checkout against the recorded
-   `runs/signoff.csv`; run r11 was made stage by stage in one build folder.
-2. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
+1. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
    chip's real supply points are to be given as sources, with the drop
    budget shared between the levels.
-3. The final revision's own layout run in the frozen outline and pins, with
+2. The final revision's own layout run in the frozen outline and pins, with
    its own sign-off configuration. Placed there (run r12), it fills 58.07%
    of the outline, above the plan's 56%, so the floorplan check's
    utilization band (51 to 57%) fails on it; placed setup is +0.336 ns.
-4. The tree stage repairs hold with a 0.15 ns margin, and the flow times
+3. The tree stage repairs hold with a 0.15 ns margin, and the flow times
    the memory clock pins with 0.25 ns more hold uncertainty up to the
    routed database; together they gave 1,950 hold cells in run r11, and
    the share of each was not measured. Hold at the memories could be left
