@@ -54,7 +54,7 @@ following table.
 | Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r11, frozen |
 | Global route overflow           | 0                           | 0                                         | run r13 |
 | DRC, LVS, antennas              | clean                       | clean: 0 DRC, LVS match, 0 antenna faults | run r13, sign-off |
-| Clock skew, SRAM to its read registers | under 100 ps         | 75 ps worst (layer 1, slow)               | run r11, clock_report.tcl |
+| Clock skew, SRAM to its read registers | under 100 ps         | 76 ps worst (layer 1, slow)               | run r13, clock_report.tcl |
 | Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.87 mW | run r13, sign-off |
 | Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | run r13, sign-off mutants |
 | Coverage                        | 90% lines and branches      | 100% and 100%                             | run r13, sign-off coverage |
