@@ -117,6 +117,13 @@ set cluster_diameter [setting FLOW_CTS_CLUSTER_DIAMETER 60]
 set buffer_distance  [setting FLOW_CTS_BUFFER_DISTANCE 100]
 set branch_distance  [setting FLOW_CTS_BRANCH_DISTANCE 10]
 
+# Left to itself the tree builder put sg13g2_buf_8 at every node of its
+# H-trees, most of which drive two or four short branches: 2,110 buffers
+# and 49,769 um2 in run r13. The nodes and the leaves, with up to 8 flops
+# each, take sg13g2_buf_4. With sg13g2_buf_2 at the nodes the trees came
+# out twice as uneven (run r15). The dummy loads are left out, since the
+# balance below evens the branches.
+#
 # The tree builder gave different trees from one placement on 8 threads
 # (run r11 and its rebuild from a clean checkout), so it runs on one
 # thread. It still followed the process's memory layout (run r13), so make
@@ -124,16 +131,19 @@ set branch_distance  [setting FLOW_CTS_BRANCH_DISTANCE 10]
 set_thread_count 1
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -tree_buf sg13g2_buf_4 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance \
     -branching_point_buffers_distance $branch_distance \
+    -dont_use_dummy_load \
     -repair_clock_nets
 set_thread_count $threads
 
 # ==========================================================================
-# Table memory clocks on the register tree
+# Table memory clocks on the read-data branch
 # ==========================================================================
 
 estimate_parasitics -placement
@@ -142,15 +152,14 @@ set_propagated_clock [all_clocks]
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set buffer_offset [ord::microns_to_dbu 14.0]
-set skew_target [setting FLOW_TABLE_SKEW_TARGET 0.08]
-set table_buffer_cell sg13g2_buf_2
 
-set table_record [open $report_dir/5_table_clocks.rpt w]
+# The read-data gates of each memory, the one with most registers first
+set table_gates [dict create]
+set table_registers [dict create]
 foreach table $tables {
     set name [$table getName]
     set registers [read_registers $table]
-
-    # The read-data gates, the one with most registers first
+    dict set table_registers $name $registers
     set gate_counts {}
     foreach flop $registers {
         dict incr gate_counts [[clock_source $flop] getName]
@@ -159,10 +168,14 @@ foreach table $tables {
     foreach {gate_name count} [lsort -stride 2 -index 1 -integer -decreasing $gate_counts] {
         lappend gates [$block findInst $gate_name]
     }
+    dict set table_gates $name $gates
+}
 
-    # The tree builder leaves the three gates of one memory up to 0.3 ns
-    # apart. They and A_CLK are put on one net, the first gate's or the
-    # first one up the tree with room for them under the fanout limit.
+# The tree builder leaves the three gates of one memory up to 0.3 ns
+# apart. They and A_CLK are put on one net, the first gate's or the first
+# one up the tree with room for them under the fanout limit.
+foreach table $tables {
+    set gates [dict get $table_gates [$table getName]]
     set net [[[lindex $gates 0] findITerm CLK] getNet]
     while {1} {
         set added 1
@@ -184,10 +197,251 @@ foreach table $tables {
         }
     }
     [$table findITerm A_CLK] connect $net
+}
 
-    # The gates and the leaf buffers below them make the registers later
-    # than the memory. Buffers in series in front of A_CLK take up the
-    # difference, placed outside the halo on the pin side.
+# ==========================================================================
+# Clock balance
+# ==========================================================================
+
+# The tree builder puts the clock gates on one tree and the ungated
+# registers on another, and balances the gated sub-trees coarsely: run
+# r13's trees spread the clk registers over 0.52 ns at the slow corner,
+# the ungated ones earliest. Each early sub-tree is delayed at its top by
+# buffers in series, in front of the highest cell whose whole sub-tree
+# can take the delay without passing the latest register.
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
+proc clock_input {inst} {
+    if {[is_clock_gate $inst]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+    if {[is_clock_gate $inst]} {
+        return [$inst findITerm GCLK]
+    }
+    return [$inst findITerm X]
+}
+
+# Tree cells and registers on a clock net. Memories are left out, as are
+# the tree builder's dummy loads (inverters with no output net) and the
+# antenna diodes of later stages.
+proc clock_loads {net} {
+    set cells {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_antenna* [$master getName]]} continue
+        if {[is_flop $inst]} {
+            lappend flops $inst
+            continue
+        }
+        set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+        if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] eq "NULL"} continue
+        if {[is_buffer $inst] || [is_clock_gate $inst]} {
+            lappend cells $inst
+        } else {
+            error "clock balance: [$inst getName] ([$master getName]) on clock net [$net getName]"
+        }
+    }
+    return [list $cells $flops]
+}
+
+# Arrival span of the registers below a tree cell: lowest, highest, sum, count
+proc register_span {inst} {
+    if {[dict exists $::spans $inst]} {
+        return [dict get $::spans $inst]
+    }
+    lassign [clock_loads [[clock_output $inst] getNet]] cells flops
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    set count 0
+    foreach flop $flops {
+        set arrival [pin_arrival [$flop getName]/CLK]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    foreach cell $cells {
+        lassign [register_span $cell] cell_low cell_high cell_sum cell_count
+        if {$cell_count == 0} continue
+        set low [expr {min($low, $cell_low)}]
+        set high [expr {max($high, $cell_high)}]
+        set sum [expr {$sum + $cell_sum}]
+        incr count $cell_count
+    }
+    set span [list $low $high $sum $count]
+    dict set ::spans $inst $span
+    return $span
+}
+
+# One buffer a pass in front of the highest cells whose sub-tree is early
+# as a whole and stays below the latest register with the buffer's delay
+proc plan_delays {inst} {
+    lassign [register_span $inst] low high sum count
+    if {$count == 0 || $low >= $::balance_target - $::balance_window} {
+        return
+    }
+    set mean [expr {$sum / $count}]
+    if {$mean + $::balance_step / 2 <= $::balance_target && $high + $::balance_step_high <= $::balance_target + $::balance_window} {
+        lappend ::delays [list [clock_input $inst]]
+        return
+    }
+    lassign [clock_loads [[clock_output $inst] getNet]] cells flops
+    foreach cell $cells {
+        plan_delays $cell
+    }
+
+    # Registers beside the sub-trees on a net share one buffer.
+    set early {}
+    foreach flop $flops {
+        set arrival [pin_arrival [$flop getName]/CLK]
+        if {$arrival + $::balance_step / 2 <= $::balance_target && $arrival + $::balance_step_high <= $::balance_target + $::balance_window} {
+            lappend early [$flop findITerm CLK]
+        }
+    }
+    if {[llength $early]} {
+        lappend ::delays $early
+    }
+}
+
+# The step is the median delay of the buffers inserted so far, and a
+# sub-tree is delayed only where the step's 90th percentile keeps it under
+# the latest register. A buffer in front of a tree cell drives one pin,
+# and one in front of a leaf's flops drives up to 8 like a leaf buffer.
+set clock_root [[$block findBTerm clk] getNet]
+set balance_window    [setting FLOW_CLOCK_BALANCE_WINDOW 0.065]
+set balance_step      0.08
+set balance_step_high 0.15
+set balance_target ""
+set balance_buffers 0
+set buffer_delays {}
+
+proc balance_clock {} {
+    set pass_buffers {}
+    for {set pass 1} {$pass <= 20} {incr pass} {
+        estimate_parasitics -placement
+        set ::spans [dict create]
+        set low 1e9
+        set high -1e9
+        foreach cell [lindex [clock_loads $::clock_root] 0] {
+            lassign [register_span $cell] cell_low cell_high
+            set low [expr {min($low, $cell_low)}]
+            set high [expr {max($high, $cell_high)}]
+        }
+        if {$::balance_target eq ""} {
+            set ::balance_target [expr {$high - $::balance_window}]
+        }
+        foreach name $pass_buffers {
+            lappend ::buffer_delays [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+        }
+        if {[llength $::buffer_delays]} {
+            set sorted [lsort -real $::buffer_delays]
+            set ::balance_step [lindex $sorted [expr {[llength $sorted] / 2}]]
+            set ::balance_step_high [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
+        }
+        puts [format "clock balance: pass %d, clk registers from %.3f to %.3f ns, target %.3f ns, step %.3f ns" \
+            $pass $low $high $::balance_target $::balance_step]
+
+        set ::delays {}
+        foreach cell [lindex [clock_loads $::clock_root] 0] {
+            plan_delays $cell
+        }
+        if {![llength $::delays]} break
+        set pass_buffers {}
+        foreach iterms $::delays {
+            set inst [[lindex $iterms 0] getInst]
+            set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+                [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+            set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            set cell [expr {[llength $pins] > 1 || [is_flop $inst] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -buffer_name clock_delay_$::balance_buffers -net_name clock_delay_net_$::balance_buffers \
+                -location $location
+            lappend pass_buffers [[[driver_of [[lindex $iterms 0] getNet]] getInst] getName]
+            incr ::balance_buffers
+        }
+        puts "clock balance: pass $pass, [llength $::delays] sub-trees delayed, $::balance_buffers buffers in all"
+    }
+}
+
+# The builder's cells stay where they are while the new buffers are
+# legalized. Legalizing still moves the new buffers and their neighbours,
+# and with them the arrivals, so each round is followed by another.
+proc tree_cells {net} {
+    set found {}
+    foreach cell [lindex [clock_loads $net] 0] {
+        lappend found $cell
+        set found [concat $found [tree_cells [[clock_output $cell] getNet]]]
+    }
+    return $found
+}
+
+proc lock_tree {status} {
+    foreach port {clk ring_clk} {
+        foreach cell [tree_cells [[[ord::get_db_block] findBTerm $port] getNet]] {
+            $cell setPlacementStatus $status
+        }
+    }
+}
+
+detailed_placement
+lock_tree LOCKED
+balance_clock
+detailed_placement
+balance_clock
+detailed_placement
+
+proc report_clock_spread {label} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach cell [all_registers -clock clk -cells] {
+        set flop [sta::sta_to_db_inst $cell]
+        if {[is_flop $flop]} {
+            lappend arrivals [pin_arrival [$flop getName]/CLK]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock spread %s: %d clk registers from %.3f to %.3f ns, %.3f ns" $label \
+        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+report_clock_spread balanced
+
+# Registers still outside the window, with the cell that clocks them
+foreach cell [all_registers -clock clk -cells] {
+    set flop [sta::sta_to_db_inst $cell]
+    if {![is_flop $flop]} continue
+    set arrival [pin_arrival [$flop getName]/CLK]
+    if {abs($arrival - $balance_target) > $balance_window} {
+        set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+        puts [format "clock balance: %-60s %.3f ns, under %s %s" [$flop getName] $arrival [$driver getName] [register_span $driver]]
+    }
+}
+
+# ==========================================================================
+# Table memory clocks ahead of their registers
+# ==========================================================================
+
+# A_CLK hangs on the net of the read-data gates, ahead of the gates and
+# the sub-trees below them. Buffers in series bring it to within the set
+# lead of the read-data registers, placed outside the halo on the pin side.
+set table_lead [setting FLOW_TABLE_CLOCK_LEAD 0.30]
+set table_buffer_cell sg13g2_buf_2
+
+set table_record [open $report_dir/5_table_clocks.rpt w]
+foreach table $tables {
+    set name [$table getName]
+    set registers [dict get $table_registers $name]
+    set net [[$table findITerm A_CLK] getNet]
     set box [[$table findITerm A_CLK] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {[$box yMin] > $core_middle} {
@@ -200,7 +454,7 @@ foreach table $tables {
     set buffers 0
     estimate_parasitics -placement
     set lead [expr {[mean_arrival $registers] - [pin_arrival $pin_name]}]
-    while {$lead > $skew_target && $buffers < 12} {
+    while {$lead > $table_lead && $buffers < 12} {
         set suffix "${layer}_$buffers"
         insert_buffer -buffer_cell $table_buffer_cell -load_pins [get_pins $pin_name] \
             -buffer_name table_clock_buffer_$suffix -net_name table_clock_$suffix \
@@ -209,12 +463,20 @@ foreach table $tables {
         estimate_parasitics -placement
         set lead [expr {[mean_arrival $registers] - [pin_arrival $pin_name]}]
     }
-    set line [format "%-42s %3d read registers, %d gates on %-36s %d buffers, registers later by %6.3f ns" \
-        $name [llength $registers] [llength $gates] [$net getName] $buffers $lead]
+    set line [format "%-42s %3d read registers, %d gates on %-36s %d buffers, memory ahead by %6.3f ns" \
+        $name [llength $registers] [llength [dict get $table_gates $name]] [$net getName] $buffers $lead]
     puts $line
     puts $table_record $line
 }
 close $table_record
+
+# A last round after the memory clocks' buffers are legalized. The trees'
+# cells stay where they are until the repairs below are legalized.
+detailed_placement
+lock_tree LOCKED
+balance_clock
+detailed_placement
+report_clock_spread "with memory clocks"
 
 # ==========================================================================
 # Timing repair
@@ -232,17 +494,18 @@ report_stage 5_cts_unrepaired
 # loads on memory outputs and port buffers up to 24% over the limits that
 # this estimate met, so the tree's electrical repair keeps a margin.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+report_clock_spread "after electrical repair"
 
 # Setup is repaired where it binds, at the slow corner, and hold at every
 # loaded corner. Sign-off read builder A's stage 1 0.28 ns slower than
-# this estimate, hence the setup margin. The table memories' input pins
-# take the largest hold repair, and with scan_en free the shift links are
-# repaired as well. The global route's parasitics took up to 0.16 ns of
-# hold slack from these estimates, and hold repair there legalizes after
-# every few cells (over 30 minutes for 180 endpoints), so the hold margin
-# here is the larger.
+# this estimate, hence the setup margin. With scan_en free the shift links
+# are repaired as well. The hold margin covers what the global route's
+# parasitics take from this estimate: up to 0.09 ns in run r15, where the
+# route stage mended the rest with 19 cells and the extracted routed
+# database then kept at least 0.044 ns. A margin of 0.15 ns had put 1,950
+# cells on links that never failed (run r15 section 2).
 set setup_margin [setting FLOW_SETUP_MARGIN 0.35]
-set hold_margin  [setting FLOW_CTS_HOLD_MARGIN 0.15]
+set hold_margin  [setting FLOW_CTS_HOLD_MARGIN 0.05]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
@@ -254,6 +517,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+report_clock_spread "after hold repair"
+lock_tree PLACED
 
 global_connect
 estimate_parasitics -placement

@@ -14,17 +14,11 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 # The routed wires' parasitics, extracted by flow/extract.tcl in a session
-# of their own, at both corners. Nets that the repair adds or changes fall
-# back to the placement estimate.
+# of their own and scaled for each corner as sign-off scales them. Nets
+# that the repair adds or changes fall back to the placement estimate.
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_route.spef
+    read_spef -corner $corner $flow_dir/6_route_$corner.spef
 }
-
-# The earlier stages time the memories' input pins with 0.25 ns of hold
-# uncertainty, for the routed slews that they could not see yet. Here the
-# slews are extracted, so the pins take the clock's own 0.05 ns again.
-set tables [get_cells * -filter "ref_name == $::sram_name"]
-set_clock_uncertainty -hold 0.05 [get_pins -of_objects $tables -filter "lib_pin_name == A_CLK"]
 
 report_stage 6_eco_before
 

@@ -109,8 +109,11 @@ proc drive_scan_out {name inst} {
 # ==========================================================================
 
 # Chains 0 to 6 take the clk flops in strips from west to east and chain 7
-# the ring_clk flops, so no chain changes clock. A strip is walked up and
-# down in columns of 40 flops, which keeps each link short.
+# the ring_clk flops, so no chain changes clock. Within a strip the flops
+# of one clock gate follow each other, so that a shift hop crosses between
+# gated sub-trees only where one gate's flops end, and the gates come in
+# order of their flops' mean position from west to east. Each gate's flops
+# are walked up and down in columns of 40, which keeps each link short.
 
 set ring_flops [db_instances [all_registers -clock ring_clk -cells]]
 set core_flops [db_instances [all_registers -clock clk -cells]]
@@ -124,12 +127,33 @@ set core_chains 7
 set core_flops [lsort -command by_x $core_flops]
 set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
 
+# Flops by the net on their clock pin: a clock gate's output or the clock
+proc by_clock_net {flops} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    dict for {name members} $groups {
+        set total 0
+        foreach inst $members {
+            incr total [inst_x $inst]
+        }
+        lappend order [list [expr {$total / double([llength $members])}] $name]
+    }
+    set walked {}
+    foreach entry [lsort -real -index 0 $order] {
+        set walked [concat $walked [walk [dict get $groups [lindex $entry 1]] 40]]
+    }
+    return $walked
+}
+
 set chains {}
 for {set index 0} {$index < $core_chains} {incr index} {
     set strip [lrange $core_flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    lappend chains [keep_synchronizers [walk $strip 40]]
+    lappend chains [keep_synchronizers [by_clock_net $strip]]
 }
-lappend chains [keep_synchronizers [walk $ring_flops 40]]
+lappend chains [keep_synchronizers [by_clock_net $ring_flops]]
 
 # ==========================================================================
 # Stitching

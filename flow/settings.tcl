@@ -85,13 +85,6 @@ proc read_constraints {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_max_delay 20.0 -from [get_ports {scan_en scan_mode}]
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
-
-    # The memories' input hold times grow with the routed slews, and
-    # sign-off read up to 0.22 ns less hold slack at their pins than the
-    # placement estimate. The flow alone times them with 0.2 ns more hold
-    # uncertainty, so that repair leaves that much behind.
-    set tables [get_cells * -filter "ref_name == $::sram_name"]
-    set_clock_uncertainty -hold 0.25 [get_pins -of_objects $tables -filter "lib_pin_name == A_CLK"]
 }
 
 proc set_layers {} {

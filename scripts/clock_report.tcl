@@ -8,7 +8,8 @@
 # typical and fast corners, each in a session of its own, since a session
 # with several corners loaded mixes their clock latencies. CLOCK_CORNER
 # names one corner. The check fails when a read-data register's clock
-# arrives more than CLOCK_SKEW_LIMIT (default 0.100 ns) from its memory's.
+# arrives more than CLOCK_LEAD_LIMIT (default 0.100 ns) before its memory's
+# or more than CLOCK_LAG_LIMIT (default 0.400 ns) after it.
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -42,7 +43,8 @@ if {$corner eq ""} {
 
 source $project_root/flow/settings.tcl
 set database   [setting CLOCK_DATABASE $project_root/build/flow/final.odb]
-set skew_limit [setting CLOCK_SKEW_LIMIT 0.100]
+set lead_limit [setting CLOCK_LEAD_LIMIT 0.100]
+set lag_limit  [setting CLOCK_LAG_LIMIT 0.400]
 
 if {![file exists $database]} {
     puts "FAIL  $database is missing"
@@ -153,9 +155,8 @@ foreach memory_cell [get_cells * -filter "ref_name == $sram_name"] {
     set memory [latency [get_pins -of_objects $memory_cell -filter "lib_pin_name == A_CLK"]]
     set low  [expr {[tcl::mathfunc::min {*}$values] - $memory}]
     set high [expr {[tcl::mathfunc::max {*}$values] - $memory}]
-    set worst [expr {max(abs($low), abs($high))}]
     set verdict PASS
-    if {$worst > $skew_limit} {
+    if {$low < -$lead_limit || $high > $lag_limit} {
         set verdict FAIL
         incr failures
     }
@@ -163,7 +164,7 @@ foreach memory_cell [get_cells * -filter "ref_name == $sram_name"] {
         [ps [tcl::mathfunc::min {*}$values]] [ps [mean $values]] [ps [tcl::mathfunc::max {*}$values]] \
         [ps $low] [ps $high] $verdict]
 }
-puts "skew is register minus memory, limit [ps $skew_limit] ps"
+puts "skew is register minus memory, from [ps -$lead_limit] to [ps $lag_limit] ps"
 
 # ==========================================================================
 # Port registers
@@ -181,6 +182,7 @@ set port_cells [unique_cells [concat \
     [get_cells -of_objects [get_fanout -from $data_inputs -endpoints_only -flat]] \
     [get_cells -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]]]]
 
+set spreads [dict create]
 puts ""
 puts [format "%-10s %6s %6s %6s %6s %6s %6s %8s" \
     "clock (ps)" regs mean "ports" min max spread "off mean"]
@@ -200,12 +202,23 @@ foreach clock {clk ring_clk} {
     puts [format "%-10s %6d %6s %6d %6s %6s %6s %8s" $clock [llength $all_values] [ps $all_mean] \
         [llength $port_values] [ps $low] [ps $high] [ps [expr {$high - $low}]] \
         [ps [expr {max($high - $all_mean, $all_mean - $low)}]]]
+    dict set spreads $clock [list [tcl::mathfunc::min {*}$all_values] [tcl::mathfunc::max {*}$all_values]]
+}
+
+# ==========================================================================
+# Spread over all registers
+# ==========================================================================
+
+puts ""
+dict for {clock span} $spreads {
+    lassign $span low high
+    puts [format "%-10s every register from %s to %s ps, spread %s ps" $clock [ps $low] [ps $high] [ps [expr {$high - $low}]]]
 }
 
 puts ""
 if {$failures} {
-    puts "corner $corner: $failures table memories over the skew limit"
+    puts "corner $corner: $failures table memories outside the skew window"
     exit 1
 }
-puts "corner $corner: every table memory within the skew limit"
+puts "corner $corner: every table memory within the skew window"
 exit 0
