@@ -128,18 +128,62 @@ Chains k    Ports                                 Clock         Flops
 The clock gates take ``scan_en`` on their test enable. No chain changes
 clock, and none ends on a synchronizer's first stage.
 
-7 Power
-=======
+7 Supplies and power
+====================
 
 The power of the workload run is 9.86 mW, of which the clock trees take
 4.25 mW and the memories 2.01 mW (run r11, sign-off's power check on the
-bench's activity). The static IR drop is 0.054% (0.64 mV) with both
-supplies held ideal at every TopMetal2 pin shape, so it is the block's own
-share only. The specification's 3% per rail is shared between the levels:
-the parent's grid up to the block's straps takes the rest, and its drop
-adds to the block's.
+bench's activity). Both supplies enter on the TopMetal2 straps of section
+3, whose positions are listed in the following table. The y values are
+the strap centres, counted from the die's lower edge.
 
-8 Not covered
+======  ======  ===============================
+Net     Straps  Strap centres, y (um)
+======  ======  ===============================
+VDD     14      62.74 + 75.6 k, k = 0 to 13
+VSS     14      24.94 + 75.6 k, k = 0 to 13
+======  ======  ===============================
+
+The block's static IR drop depends on where the chip feeds these straps.
+The figures are listed in the following table, at the workload's power
+and the typical corner (1.20 V).
+
+==========================================  =====  ===================  ===================
+Supplies held ideal at                      Run    VDD                  VSS
+==========================================  =====  ===================  ===================
+every TopMetal2 pin shape (sign-off)        r13    0.054% (0.644 mV)    0.048% (0.571 mV)
+the west and east ends of every strap       r14    0.086% (1.04 mV)     0.090% (1.07 mV)
+==========================================  =====  ===================  ===================
+
+The sign-off figure holds only if the chip's grid holds all 28 straps at
+their supply over their whole length, because each strap's pin shape runs
+across the die and sign-off feeds every pin shape. That figure leaves out
+the straps' own resistance, about 9.9 ohm from end to end, which then
+belongs in the chip's analysis. Where the chip's grid joins both the west
+and the east end of every VDD and every VSS strap, the block drops at
+most 1.07 mV (0.090%, run r14) with the straps included. Feeding from one
+edge only, or leaving any strap unjoined, was not analysed.
+
+The specification's 3% per rail is shared between the levels, and the
+chip's drop up to the strap ends adds to the block's. With strap-end
+feeding, the chip's grid may therefore take 2.91%.
+
+8 Fill and density
+==================
+
+The block carries filler cells only (``sg13g2_fill_1``, ``_2``, ``_4``
+and ``_8``), with no decap cells and no metal or active fill. The GDS
+that sign-off's DRC read in run r13 holds no shape on any of the kit's
+filler layers (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2). Density is therefore left to the chip, whose fill and density
+rules must cover the block's area.
+
+The DRC of run r13 ran the kit's main and extra rules (862 KLayout rules)
+without the density rules, which the sign-off configuration does not turn
+on, and sign-off noted that density was not checked. The memories were
+black boxes in that run. The block's own density was not measured.
+
+9 Not covered
 =============
 
 The abstract and the timing models were written by the flow's own script

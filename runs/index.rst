@@ -28,6 +28,7 @@ r10    3             sign-off            +0.366     0          +0.081     0     
 r11    3             sign-off, freeze    +0.259     0          +0.046     0         0      672,333
 r12    3, final      placement           +0.336     0          --         --        --     649,739
 r13    3             sign-off, clean     +0.268     0          +0.048     0         0      672,373
+r14    3             IR study            --         --         --         --        --     --
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -43,3 +44,5 @@ not keep, and run r11 is the layout of the frozen RTL in its frozen
 outline; both passed through the repair stage on the routed database. Run
 r12 places the final revision in the frozen outline, and run r13 rebuilds
 the frozen base from clean checkouts; its row gives the recorded rebuild.
+Run r14 is an IR-drop study on run r13's layout with the supplies fed at
+the strap ends only.

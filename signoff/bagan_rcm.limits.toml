@@ -86,3 +86,10 @@ max    = 12
 [[goal]]
 figure = "bench_cycles_per_crossing"
 max    = 3.0
+
+# Outline frozen at base RTL freeze: 52% utilization of the free core by
+# the scan-inserted netlist, core 1,473.60 x 1,050.84 um, die 1,496.64 x
+# 1,073.52 um. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max    = 1606673
