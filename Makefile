@@ -21,12 +21,17 @@ export FLOW_DIR FLOW_THREADS
 # as on eight (run r13), and with it fixed they repeat.
 STAGE := setarch $(shell uname -m) -R openroad -exit -no_init
 
-RTL_FILES  := $(sort $(wildcard rtl/*.v))
+# The final revision's layout reads the patched copy (RTL_DIR, see below).
+RTL_DIR    ?= rtl
+RTL_FILES  := $(sort $(wildcard $(RTL_DIR)/*.v))
 FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        cts route eco finish handoff final-tree final-bench ci signoff clean
+        cts route eco finish handoff final-tree final-bench final-synth \
+        final-floorplan final-grid final-place final-cts final-route final-eco \
+        final-finish final-handoff compare-abstracts frozen-def signoff-final \
+        ci signoff clean
 
 all: place
 
@@ -46,6 +51,10 @@ help:
 	@echo "                      clock tree, routing, repair on extracted parasitics, fill and GDS"
 	@echo "make handoff          hand-off views: GDS, abstract LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
+	@echo "make final-finish     final revision to GDS in FINAL_FLOW_DIR (also final-synth ... final-handoff)"
+	@echo "make signoff-final    final revision to GDS, then its own sign-off"
+	@echo "make compare-abstracts  both revisions' hand-off abstracts: same outline and pins"
+	@echo "make frozen-def       signoff/bagan_rcm_base.def from the base layout (FROZEN_DATABASE=...)"
 
 # ==========================================================================
 # Content stamps
@@ -126,7 +135,8 @@ synth: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	rm -rf $(FLOW_DIR)/orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) synth > $(FLOW_DIR)/synth.log
+	    WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) \
+	    VERILOG_FILES="$(abspath $(RTL_FILES))" synth > $(FLOW_DIR)/synth.log
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
 	python3 flow/unit_cells.py $@ $(SLOW_LIB) $(FLOW_DIR)/unit_cells.rpt
 
@@ -166,14 +176,17 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(FLOW_D
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/finish.inputs
 	$(STAGE) flow/finish.tcl > $(FLOW_DIR)/finish.log
 
-# Hand-off views in $(FLOW_DIR)/handoff, one timing corner a session
+# Hand-off views in $(FLOW_DIR)/handoff, one corner and mode a session
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 
-handoff: $(HANDOFF_DIR)/bagan_rcm_fast.lib
+handoff: $(HANDOFF_DIR)/bagan_rcm_scan_shift_fast.sdc
 
-$(HANDOFF_DIR)/bagan_rcm_fast.lib: $(FLOW_DIR)/final.gds flow/handoff.tcl
+$(HANDOFF_DIR)/bagan_rcm_scan_shift_fast.sdc: $(FLOW_DIR)/final.gds flow/handoff.tcl $(FLOW_SETUP)
 	for corner in slow typ fast; do \
-	    FLOW_HANDOFF_CORNER=$$corner $(STAGE) flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log; \
+	    for mode in func scan_shift; do \
+	        FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_MODE=$$mode $(STAGE) flow/handoff.tcl \
+	            > $(FLOW_DIR)/handoff_$${mode}_$$corner.log; \
+	    done; \
 	done
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
@@ -196,15 +209,42 @@ place-image: $(FLOW_DIR)/4_place.odb
 # Final revision
 # ==========================================================================
 
-FINAL_TREE ?= build/final/tree
+FINAL_TREE     ?= build/final/tree
+FINAL_FLOW_DIR ?= build/final_flow
+FINAL_CFG      := signoff/bagan_rcm_final.toml
 
 final-tree:
 	sh eco/apply.sh $(FINAL_TREE)
 
+# Sign-off reads design.json's sources and the bench's test cases from the
+# folder it runs in, so the final revision is judged from inside its tree.
 final-bench: final-tree bench
 	cd $(FINAL_TREE) && python3 tests/model/test_rcm_model.py
-	cd $(FINAL_TREE) && signoff run signoff/bagan_rcm.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final_bench
+	cd $(FINAL_TREE) && signoff run $(FINAL_CFG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final_bench
 	python3 scripts/compare_revisions build/signoff_bench/report.json build/signoff_final_bench/report.json
+
+# The final revision's layout runs the stage rules above on the patched
+# RTL in a run folder of its own, with the frozen outline and pin order,
+# so both revisions share one flow.
+FINAL_STAGES := synth floorplan grid place cts route eco finish handoff
+
+$(addprefix final-,$(FINAL_STAGES)): final-tree
+	$(MAKE) $(@:final-%=%) FLOW_DIR=$(FINAL_FLOW_DIR) RTL_DIR=$(FINAL_TREE)/rtl
+
+# Both revisions' abstracts must carry the same outline and pins.
+compare-abstracts: handoff final-handoff
+	python3 scripts/compare_abstracts $(HANDOFF_DIR)/bagan_rcm.lef $(FINAL_FLOW_DIR)/handoff/bagan_rcm.lef
+
+# The start of the final revision's [frozen] table: the base revision's
+# die, rows, memories and pins. FROZEN_DATABASE may name another base
+# layout, such as a clean checkout's.
+FROZEN_DATABASE ?= $(FLOW_DIR)/final.odb
+FROZEN_DEF      := signoff/bagan_rcm_base.def
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds
+
+frozen-def: $(FROZEN_DATABASE)
+	FROZEN_DATABASE=$(FROZEN_DATABASE) FROZEN_DEF=$(FROZEN_DEF) openroad -exit -no_init scripts/write_frozen_def.tcl
 
 # ==========================================================================
 # Sign-off
@@ -219,6 +259,37 @@ signoff: $(FLOW_DIR)/final.gds
 	python3 scripts/four_state_sim
 	$(MAKE) check-floorplan final-bench
 	python3 -c "import json, sys; v = json.load(open('build/signoff_full/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
+
+# The final revision from the patched copy to GDS, its own sign-off
+# configuration, and the project's checks that apply to it. The floorplan
+# check's utilization band is the base revision's, so it is not run here.
+# The run record is read from the tree, which gets the project's copy.
+signoff-final: final-finish
+	mkdir -p $(FINAL_TREE)/runs
+	cp runs/signoff.csv $(FINAL_TREE)/runs/
+	-cd $(FINAL_TREE) && signoff run $(FINAL_CFG) -D flow=$(abspath $(FINAL_FLOW_DIR)) -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final
+	FLOW_DIR=$(FINAL_FLOW_DIR) CLOCK_DATABASE=$(FINAL_FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
+	python3 scripts/scan_shift_sim $(FINAL_FLOW_DIR)/final.odb --work $(FINAL_FLOW_DIR)/scan
+	cd $(FINAL_TREE) && python3 scripts/four_state_sim
+	$(MAKE) final-bench
+	python3 -c "import json, sys; v = json.load(open('build/signoff_final/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
+
+# IR drop with both supplies fed only at the TopMetal2 strap ends (run r14).
+# It reads a routed FLOW_DIR and builds nothing, so it can run on a kept
+# layout without touching its stamps.
+.PHONY: ir-study
+
+ir-study:
+	signoff run signoff/bagan_rcm_ir_edge.toml --only ir -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out build/signoff_ir_edge
+
+# Hold cells by cause, clock arrivals and area by stage of a routed run
+# folder, one timing session a corner. It builds nothing.
+CLOSURE_FLOW ?= $(FLOW_DIR)
+
+.PHONY: closure-report
+
+closure-report:
+	CLOSURE_FLOW=$(CLOSURE_FLOW) openroad -exit -no_init scripts/closure_report.tcl
 
 # ==========================================================================
 # Continuous integration
