@@ -9,6 +9,7 @@ SHELL := /bin/bash
 FLOW_DIR     ?= build/flow
 FLOW_THREADS ?= 8
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SIGNOFF_CFG  := signoff/bagan_rcm.toml
@@ -28,9 +29,9 @@ FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
-        cts route eco finish handoff final-tree final-bench final-synth \
+        cts route eco finish views handoff final-tree final-bench final-synth \
         final-floorplan final-grid final-place final-cts final-route final-eco \
-        final-finish final-handoff compare-abstracts frozen-def signoff-final \
+        final-finish final-views compare-abstracts frozen-def signoff-final \
         ci signoff clean
 
 all: place
@@ -49,9 +50,11 @@ help:
 	@echo "make ci               everything that CI runs"
 	@echo "make cts route eco finish"
 	@echo "                      clock tree, routing, repair on extracted parasitics, fill and GDS"
-	@echo "make handoff          hand-off views: GDS, abstract LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make handoff          hand-off views of both revisions (GDS, abstract LEF, Liberty,"
+	@echo "                      netlist, SPEF, SDC), and their abstracts compared"
+	@echo "make views            the same views of one revision, in FLOW_DIR/handoff"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
-	@echo "make final-finish     final revision to GDS in FINAL_FLOW_DIR (also final-synth ... final-handoff)"
+	@echo "make final-finish     final revision to GDS in FINAL_FLOW_DIR (also final-synth ... final-views)"
 	@echo "make signoff-final    final revision to GDS, then its own sign-off"
 	@echo "make compare-abstracts  both revisions' hand-off abstracts: same outline and pins"
 	@echo "make frozen-def       signoff/bagan_rcm_base.def from the base layout (FROZEN_DATABASE=...)"
@@ -179,7 +182,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/finish.inputs
 # Hand-off views in $(FLOW_DIR)/handoff, one corner and mode a session
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 
-handoff: $(HANDOFF_DIR)/bagan_rcm_scan_shift_fast.sdc
+views: $(HANDOFF_DIR)/bagan_rcm_scan_shift_fast.sdc
 
 $(HANDOFF_DIR)/bagan_rcm_scan_shift_fast.sdc: $(FLOW_DIR)/final.gds flow/handoff.tcl $(FLOW_SETUP)
 	for corner in slow typ fast; do \
@@ -226,14 +229,16 @@ final-bench: final-tree bench
 # The final revision's layout runs the stage rules above on the patched
 # RTL in a run folder of its own, with the frozen outline and pin order,
 # so both revisions share one flow.
-FINAL_STAGES := synth floorplan grid place cts route eco finish handoff
+FINAL_STAGES := synth floorplan grid place cts route eco finish views
 
 $(addprefix final-,$(FINAL_STAGES)): final-tree
 	$(MAKE) $(@:final-%=%) FLOW_DIR=$(FINAL_FLOW_DIR) RTL_DIR=$(FINAL_TREE)/rtl
 
 # Both revisions' abstracts must carry the same outline and pins.
-compare-abstracts: handoff final-handoff
+compare-abstracts: views final-views
 	python3 scripts/compare_abstracts $(HANDOFF_DIR)/bagan_rcm.lef $(FINAL_FLOW_DIR)/handoff/bagan_rcm.lef
+
+handoff: compare-abstracts
 
 # The start of the final revision's [frozen] table: the base revision's
 # die, rows, memories and pins. FROZEN_DATABASE may name another base
@@ -253,7 +258,7 @@ frozen-def: $(FROZEN_DATABASE)
 # The level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure.
 signoff: $(FLOW_DIR)/final.gds
-	-signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out build/signoff_full
+	-signoff run $(SIGNOFF_CFG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full
 	CLOCK_DATABASE=$(FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
 	python3 scripts/scan_shift_sim $(FLOW_DIR)/final.odb
 	python3 scripts/four_state_sim
@@ -267,7 +272,7 @@ signoff: $(FLOW_DIR)/final.gds
 signoff-final: final-finish
 	mkdir -p $(FINAL_TREE)/runs
 	cp runs/signoff.csv $(FINAL_TREE)/runs/
-	-cd $(FINAL_TREE) && signoff run $(FINAL_CFG) -D flow=$(abspath $(FINAL_FLOW_DIR)) -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_final
+	-cd $(FINAL_TREE) && signoff run $(FINAL_CFG) -D flow=$(abspath $(FINAL_FLOW_DIR)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CURDIR)/build/signoff_final
 	FLOW_DIR=$(FINAL_FLOW_DIR) CLOCK_DATABASE=$(FINAL_FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
 	python3 scripts/scan_shift_sim $(FINAL_FLOW_DIR)/final.odb --work $(FINAL_FLOW_DIR)/scan
 	cd $(FINAL_TREE) && python3 scripts/four_state_sim

@@ -164,3 +164,64 @@ The minor notes of the review are listed in the following table.
    * - The 9-bit table address takes the high bits of position and bend,
        and the spare entry bits are left to the specification.
      - interface, geometry tables (spare bits stored and read back)
+
+4 Layout findings
+=================
+
+The layout runs brought further findings, which are listed in the
+following table with the run that showed each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The tree stage repaired hold with a 0.15 ns margin, and the flow
+       added 0.25 ns of hold uncertainty at the memory clock pins. Only 165
+       endpoints failed hold before repair, but 1,971 hold cells were
+       inserted, 1,228 of them on scan shift hops and 489 on functional
+       paths across clock-gate groups.
+     - moderate
+     - The tree stage repairs with 0.05 ns, the flow-only memory
+       uncertainty is gone, and the repair stage on the routed database
+       mends what routing takes.
+     - run r15; ``scripts/closure_report.tcl``
+   * - L2
+     - The tree builder balanced gated sub-trees against the ungated
+       registers coarsely: clk spread over 531 ps at the slow corner, and
+       every memory clock sat on a late gated branch.
+     - moderate
+     - Early sub-trees are delayed at their top by buffers in series until
+       they meet the latest register within a window, and each memory
+       clock is placed 0.2 to 0.3 ns ahead of its read-data registers.
+     - run r15; ``scripts/clock_report.tcl``
+   * - L3
+     - The scan chains were stitched by placement alone, so half of the
+       hops between clock-gate groups needed a hold cell.
+     - minor
+     - Within each chain's strip the flops of one clock gate follow each
+       other.
+     - run r15; ``scripts/scan_shift_sim``
+   * - L4
+     - The tree builder put ``sg13g2_buf_8`` at every node of its H-trees:
+       2,110 buffers and 49,769 um2, most of them driving two or four short
+       branches.
+     - minor
+     - Nodes and leaves take ``sg13g2_buf_4``, and the builder's dummy
+       loads are left out.
+     - run r15
+   * - L5
+     - The repair stage on the routed database read the kit's nominal
+       extraction at the slow corner, where sign-off takes 1.12 times the
+       capacitance. The final revision passed the flow at +0.386 ns and
+       failed sign-off at -0.128 ns, with a port buffer over its load
+       limit.
+     - serious
+     - The extraction stage writes each corner's parasitics scaled as
+       sign-off scales them, and the repair stage reads those.
+     - run r16

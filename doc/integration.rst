@@ -13,34 +13,39 @@ Bagan-RCM Integration Notes
 These notes give what the parent level needs to place, connect, time and
 test ``bagan_rcm``. Ports, word formats, registers and resets are specified
 in the Bagan-RCM Interface Datasheet, and the plan in the Bagan-RCM
-Specification. Figures are those of run r11, the frozen base revision
-after its repair stage, unless a row says otherwise.
+Specification. The level comes in two revisions with the same outline,
+pins and pin order, listed in section 10. Figures are those of the base
+revision in run r15 and of the final revision in run r16, unless a row
+says otherwise.
 
 2 Views
 =======
 
-``make handoff`` writes the hand-off views from the routed database into
-``build/flow/handoff``, one timing corner a session, by
-``flow/handoff.tcl``. The views are listed in the following table.
+``make handoff`` writes the hand-off views of both revisions from their
+routed databases, the base's into ``build/flow/handoff`` and the final
+revision's into ``build/final_flow/handoff``, one timing corner and mode a
+session, by ``flow/handoff.tcl``. It then compares the two abstracts with
+``scripts/compare_abstracts``, which fails unless the outline and every
+pin's direction, use, layer and shapes are equal. The views of one
+revision are listed in the following table.
 
-================================  =============================================================
-File                              Content
-================================  =============================================================
-``bagan_rcm.gds``                 layout, the kit's cells and the six table memories merged
-``bagan_rcm.lef``                 abstract: outline, signal and supply pins, obstructions
-``bagan_rcm.v``                   routed netlist without fill cells
-``bagan_rcm.spef``                parasitics of the flow's own extraction, nominal
-``bagan_rcm_slow.lib``            timing model, func mode, slow corner (1.08 V, 125 C)
-``bagan_rcm_typ.lib``             timing model, func mode, typical corner (1.20 V, 25 C)
-``bagan_rcm_fast.lib``            timing model, func mode, fast corner (1.32 V, -40 C)
-``bagan_rcm_func_<corner>.sdc``   the func constraints with every value evaluated at the corner
-================================  =============================================================
+======================================  =============================================================
+File                                    Content
+======================================  =============================================================
+``bagan_rcm.gds``                       layout, the kit's cells and the six table memories merged
+``bagan_rcm.lef``                       abstract: outline, signal and supply pins, obstructions
+``bagan_rcm.v``                         routed netlist without fill cells
+``bagan_rcm_<corner>.spef``             parasitics of the flow's extraction, capacitance times 1.12
+                                        (slow), 1.0 (typical) and 0.88 (fast), as sign-off times them
+``bagan_rcm_<corner>.lib``              timing model, func mode, at the slow (1.08 V, 125 C), typical
+                                        (1.20 V, 25 C) or fast (1.32 V, -40 C) corner
+``bagan_rcm_func_<corner>.sdc``         the func constraints with every value evaluated at the corner
+``bagan_rcm_scan_shift_<corner>.sdc``   the same for the scan_shift mode
+======================================  =============================================================
 
 The timing models are written without the port drivers, which the parent
-gives, and on the nominal extraction, while sign-off times the slow corner
-with 1.12 times the extracted capacitance. Their slow arcs are therefore a
-little optimistic; a flat timing run at the parent level with sign-off's
-parasitics is the reference. No model is written for ``scan_shift``.
+gives. No model is written for ``scan_shift``. A flat timing run at the
+parent level with sign-off's parasitics is the reference.
 
 3 Outline, pins and layers
 ==========================
@@ -74,20 +79,25 @@ nothing of its own over the block below TopMetal2.
 ``clk`` runs at 8.3167 ns (120.24 MHz) and ``ring_clk`` at 50 ns or slower,
 never faster than ``clk``. The clock trees' insertion delays, from the clock pin to the register
 clock pins, are listed in the following table, from
-``scripts/clock_report.tcl`` on the extracted routed database. The mean is
+``scripts/clock_report.tcl`` on the extracted routed database of the
+base revision (run r15). The mean is
 over all registers of the clock, and the last two columns give the
 earliest and latest of the registers at the ports.
 
 ============  =========  =========  ==========  ===============  ===============
 Clock         Corner     Registers  Mean (ns)   Port min (ns)    Port max (ns)
 ============  =========  =========  ==========  ===============  ===============
-``clk``       slow       4,984      2.218       2.032            2.394
-``clk``       typical    4,984      1.430       1.314            1.544
-``clk``       fast       4,984      0.989       0.909            1.071
-``ring_clk``  slow       300        1.070       1.049            1.057
-``ring_clk``  typical    300        0.679       0.663            0.672
-``ring_clk``  fast       300        0.463       0.454            0.458
+``clk``       slow       4,984      2.990       2.857            3.132
+``clk``       typical    4,984      1.900       1.824            1.977
+``clk``       fast       4,984      1.289       1.233            1.324
+``ring_clk``  slow       300        1.256       1.252            1.285
+``ring_clk``  typical    300        0.791       0.790            0.808
+``ring_clk``  fast       300        0.536       0.535            0.550
 ============  =========  =========  ==========  ===============  ===============
+
+In the final revision (run r16) the ``clk`` mean is 3.160, 2.024 and
+1.386 ns at the slow, typical and fast corners, with its 5,777 registers,
+and the ``ring_clk`` mean 1.190, 0.750 and 0.508 ns.
 
 The port budgets of the specification count from the mean register clock
 arrival of each clock: an input must be stable from that arrival for its
@@ -109,7 +119,22 @@ Datasheet, sections 6.3 and 8.
 The tables are not reset and must be written through the ring after power
 up.
 
-6 Test
+6 Register ring
+===============
+
+Masks, tables and status are reached over the register ring on
+``ring_clk`` (20 MHz, 50 ns, or slower). The ring carries frames of four
+16-bit words on consecutive cycles, each frame followed by at least one
+idle cycle, and the block executes the frames that carry its address
+``8'h2C`` and forwards every other frame unchanged, one word a cycle. A
+run of valid words of any other length is dropped, and after
+``ring_rst_n`` the node waits for an idle cycle before it takes a header.
+Frames, node behaviour and the register map are specified in the
+Bagan-RCM Interface Datasheet, sections 6 and 7. The ring's ports are
+timed to 40% of the ``ring_clk`` period outside the block, and requests
+and replies cross between the clocks by toggle handshakes.
+
+7 Test
 ======
 
 Scan shifts at a 40 ns clock on both clock pins, with ``scan_mode`` and
@@ -128,7 +153,7 @@ Chains k    Ports                                 Clock         Flops
 The clock gates take ``scan_en`` on their test enable. No chain changes
 clock, and none ends on a synchronizer's first stage.
 
-7 Supplies and power
+8 Supplies and power
 ====================
 
 The power of the workload run is 9.86 mW, of which the clock trees take
@@ -168,7 +193,7 @@ The specification's 3% per rail is shared between the levels, and the
 chip's drop up to the strap ends adds to the block's. With strap-end
 feeding, the chip's grid may therefore take 2.91%.
 
-8 Fill and density
+9 Fill and density
 ==================
 
 The block carries filler cells only (``sg13g2_fill_1``, ``_2``, ``_4``
@@ -183,8 +208,34 @@ without the density rules, which the sign-off configuration does not turn
 on, and sign-off noted that density was not checked. The memories were
 black boxes in that run. The block's own density was not measured.
 
-9 Not covered
-=============
+10 Revisions
+============
+
+The base revision is the frozen RTL, and the final revision is the patch
+``eco/final.patch`` on a copy of it, laid out by the same flow in the same
+outline, with the same pins and pin order. Their differences at the
+boundary are listed in the following table.
+
+==============================  ==================================  ==================================
+Item                            Base                                Final
+==============================  ==================================  ==================================
+``ID``                          ``32'h5243_4D01``                   ``32'h5243_4D02``
+``CONTROL`` bits 5:0            read 0, writes ignored              previous-crossing OR enable, one
+                                                                    bit a layer, cleared by ``rst_n``
+Equal phi distances             lower cluster number                narrower cluster, then lower number
+Latency, throughput             10 cycles, 3 cycles a crossing      the same
+Scan chains on ``clk``          7 x 712 flops                       6 x 826 and 821 flops
+Outline, pins, pin order        as in section 3                     the same (``[frozen]`` check and
+                                                                    ``scripts/compare_abstracts``)
+==============================  ==================================  ==================================
+
+With ``CONTROL`` at 0, the final revision matches as the base does except
+for the tie rule. Each revision has its own views from ``make handoff``
+and its own timing models, which differ in the arcs though not in the
+pins.
+
+11 Not covered
+==============
 
 The abstract and the timing models were written by the flow's own script
 and were not compared with the GDS or with flat timing by a second tool.

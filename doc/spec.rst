@@ -541,16 +541,45 @@ path has
 ``8.3167 - 0.25 - 6.45 x 1.05 - 0.33 - 0.10 = 0.86 ns``
 
 to spare. The terms are the period, the setup uncertainty, the clock-to-output
-at the register's load with the 5% late derate, the scan flop's setup, and a
-margin for clock skew between the macro and its read-data registers, which is
-kept under 100 ps. This is the tightest register path of the block.
+at the register's load with the 5% late derate, the scan flop's setup, and the
+largest lead of a read-data register's clock over the macro's clock. This is
+the tightest register path of the block.
+
+The clock skew at a macro is the clock arrival at a read-data register less
+the arrival at the macro's ``A_CLK``. It must lie between -100 ps and
++400 ps at every corner. The lower bound is the lead that the read path's
+budget above allows. A lag adds its own amount to the read path and takes
+the same amount from the two paths listed in the following table, with
+their slack at the bound. The read-data registers are clocked with the
+rest of the block's registers, so the stage after them does not depend on
+the skew at the macro.
+
+The figures of the following table come from run r15, where each path's
+memory clock came the given time ahead of the register at the path's
+other end.
+
+================================================  ======  ==============  ============  ==============
+Path                                              Corner  Slack           Memory ahead  At 400 ps
+================================================  ======  ==============  ============  ==============
+Address, data and control into the macro, setup   slow    1.39 ns         0.34 ns       1.33 ns
+Read data into its register, hold                 fast    2.09 ns         0.08 ns       1.77 ns
+================================================  ======  ==============  ============  ==============
+
+The read-data hold counts from the macro's smallest clock-to-output at the
+fast corner, 2.30 ns. The flow places each ``A_CLK`` 0.2 to 0.3 ns ahead
+of its read-data registers at the slow corner's placement estimate (0.17
+to 0.25 ns on the routed database of run r15), so that the read path gains
+that much and the input hold below needs less repair. ``scripts/clock_report.tcl`` checks the window on the routed
+database at the slow, typical and fast corners.
 
 The macro needs a long input hold. ``A_ADDR`` needs 0.85 ns at the slow
 corner and 0.34 ns at the fast corner, and ``A_DIN`` 0.92 and 0.36 ns, plus
-the 0.05 ns hold uncertainty. A register gives about 0.37 and 0.18 ns, so
-each of the 44 address, data and control pins of a macro takes about one delay
-cell. These cells are counted within the timing-repair allowance of section
-6.1.
+the 0.05 ns hold uncertainty. A register gives about 0.37 and 0.18 ns, and
+the macro's clock comes 0.11 to 0.36 ns (slow) and 0.05 to 0.14 ns (fast)
+ahead of the registers that launch into it, so most of the 44 address, data
+and control pins of a macro need no delay cell. In run r15, 42 of the 264
+pins took one (43 cells). These cells are counted within the
+timing-repair allowance of section 6.1.
 
 6 Floorplan and power
 =====================
@@ -660,7 +689,7 @@ Output register to match pin           8.3167 - 3.7 - 0.25                      
 Ring ports (40% outside)               50 - 20 - 0.25                                    29.75 ns
 Any port in scan shift (40% outside)   40 - 16 - 0.25                                    23.75 ns
 SRAM clock to read-data register       8.3167 - 0.25 - 6.45 x 1.05 - 0.33 - 0.10         0.86 ns spare
-SRAM input hold                        0.85 (slow) or 0.34 (fast) + 0.05                 one delay cell a pin
+SRAM input hold                        0.85 (slow) or 0.34 (fast) + 0.05                 43 cells on 264 pins
 Claim loop                             5 generic gate levels at 3 clusters               about 2.0 ns
 Crossings ``clk`` and ``ring_clk``     maximum delay, both directions                    8 ns
 =====================================  ================================================  ==================

@@ -313,10 +313,44 @@ proc plan_delays {inst} {
     }
 }
 
+# The leaves take sg13g2_buf_4, but a few of them cluster flops that lie
+# far apart: one drove 5 segment-word flops across 673 um and gave 221 ps
+# of slew at the typical corner, over sign-off's 150 ps (run r15). A tree
+# buffer whose slowest load reads more than 0.20 ns at the slow corner
+# takes sg13g2_buf_8, before the balance below.
+proc load_slew {inst} {
+    set slew 0.0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+proc strengthen_tree {net} {
+    foreach cell [lindex [clock_loads $net] 0] {
+        if {[is_buffer $cell] && [[$cell getMaster] getName] ne "sg13g2_buf_8" && [load_slew $cell] > $::clock_slew_limit} {
+            $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr ::strengthened
+        }
+        strengthen_tree [[clock_output $cell] getNet]
+    }
+}
+
+set clock_slew_limit [setting FLOW_CLOCK_SLEW_LIMIT 0.20]
+set strengthened 0
+estimate_parasitics -placement
+foreach port {clk ring_clk} {
+    strengthen_tree [[$block findBTerm $port] getNet]
+}
+puts "clock slew: $strengthened tree buffers made sg13g2_buf_8"
+
 # The step is the median delay of the buffers inserted so far, and a
 # sub-tree is delayed only where the step's 90th percentile keeps it under
 # the latest register. A buffer in front of a tree cell drives one pin,
-# and one in front of a leaf's flops drives up to 8 like a leaf buffer.
+# and one in front of a leaf's flops drives up to 8 of them, which may lie
+# as far apart as the leaf's, so it takes the largest drive.
 set clock_root [[$block findBTerm clk] getNet]
 set balance_window    [setting FLOW_CLOCK_BALANCE_WINDOW 0.065]
 set balance_step      0.08
@@ -362,7 +396,7 @@ proc balance_clock {} {
             set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
                 [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
             set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            set cell [expr {[llength $pins] > 1 || [is_flop $inst] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+            set cell [expr {[llength $pins] > 1 || [is_flop $inst] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
             insert_buffer -buffer_cell $cell -load_pins $pins \
                 -buffer_name clock_delay_$::balance_buffers -net_name clock_delay_net_$::balance_buffers \
                 -location $location
@@ -499,11 +533,10 @@ report_clock_spread "after electrical repair"
 # Setup is repaired where it binds, at the slow corner, and hold at every
 # loaded corner. Sign-off read builder A's stage 1 0.28 ns slower than
 # this estimate, hence the setup margin. With scan_en free the shift links
-# are repaired as well. The hold margin covers what the global route's
-# parasitics take from this estimate: up to 0.09 ns in run r15, where the
-# route stage mended the rest with 19 cells and the extracted routed
-# database then kept at least 0.044 ns. A margin of 0.15 ns had put 1,950
-# cells on links that never failed (run r15 section 2).
+# are repaired as well. Hold is repaired to 0.05 ns, and the repair stage
+# on the routed database's extraction mends what routing takes back (7
+# cells in the base, run r15). A margin of 0.15 ns had put 1,950 cells on
+# links that never failed (run r15 section 2).
 set setup_margin [setting FLOW_SETUP_MARGIN 0.35]
 set hold_margin  [setting FLOW_CTS_HOLD_MARGIN 0.05]
 repair_timing -setup -setup_margin $setup_margin -verbose

@@ -173,6 +173,7 @@ proc buffer_loads {loads location} {
 }
 
 set ::eco_buffers 0
+set ::buffered_outputs [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set violators [lsort -unique [concat [electrical_violators] [table_slew_violators] [table_load_violators]]]
     puts "eco: round $round, [llength $violators] pins over a slew or load limit"
@@ -204,7 +205,11 @@ for {set round 1} {$round <= 4} {incr round} {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} {
             # A memory output cannot be sized: a buffer beside the pin takes
-            # its loads.
+            # its loads. The net keeps its old routed parasitics until it is
+            # routed again below, so a later round must not read it as still
+            # over its limit and buffer it once more.
+            if {[dict exists $::buffered_outputs $driver_name]} continue
+            dict set ::buffered_outputs $driver_name 1
             set loads [signal_loads $driver]
             set buffer [buffer_loads $loads [beside_pin [db_iterm $driver]]]
             puts "eco: $driver_name drives its [llength $loads] loads through $buffer"

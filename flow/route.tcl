@@ -26,19 +26,16 @@ estimate_parasitics -global_routing
 report_stage 6_1_global_unrepaired
 
 # Repair here works on the global route's parasitics and legalizes after
-# every few cells it adds, so it is kept for what the tree stage left
-# short, and hold only to 0: the final revision's 98 hold cells to a
-# 0.05 ns margin took 25 minutes here, and the repair stage on the routed
-# database's extraction mends the rest faster. The cells are legalized
-# once more and the block is routed again, which takes seconds. After the
-# antenna diodes the timer refused further repair (EST-0104), so it comes
-# first.
-set setup_margin   [setting FLOW_ROUTE_SETUP_MARGIN 0.05]
-set hold_margin    [setting FLOW_ROUTE_HOLD_MARGIN 0.0]
-set hold_threshold [setting FLOW_ROUTE_HOLD_THRESHOLD 0.0]
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] * 1e9 < $hold_threshold} {
+# every few cells it adds, so it is kept for setup that the tree stage left
+# short. Hold is left to the repair stage on the routed database's
+# extraction: the global route read 225 hold misses in the final revision
+# and 23 in the base (run r16), and the extraction far fewer (7 cells in
+# the base). The cells are legalized once more and the block is routed
+# again, which takes seconds. After the antenna diodes the timer refused
+# further repair (EST-0104), so it comes first.
+set setup_margin [setting FLOW_ROUTE_SETUP_MARGIN 0.05]
+if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
     detailed_placement
     check_placement -verbose
     global_route \
@@ -70,11 +67,10 @@ save_stage 6_1_global
 # Detailed routing takes most of the flow's time, so it starts only from a
 # global route without overflow (global_route stops on any) and with
 # timing close to met at the estimate. The hold floor lies below 0,
-# because the global route's parasitics read hold up to 0.09 ns worse than
-# the routed extraction (run r15), and the repair stage on the routed
-# database mends what remains.
+# because hold is repaired on the routed database's extraction, and the
+# global route read up to 0.144 ns of hold misses there (run r16).
 set setup_floor [setting FLOW_ROUTE_SETUP_FLOOR -0.10]
-set hold_floor  [setting FLOW_ROUTE_HOLD_FLOOR -0.10]
+set hold_floor  [setting FLOW_ROUTE_HOLD_FLOOR -0.20]
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {

@@ -29,6 +29,8 @@ r11    3             sign-off, freeze    +0.259     0          +0.046     0     
 r12    3, final      placement           +0.336     0          --         --        --     649,739
 r13    3             sign-off, clean     +0.268     0          +0.048     0         0      672,373
 r14    3             IR study            --         --         --         --        --     --
+r15    3             sign-off            +0.214     0          +0.007     0         0      626,250
+r16    3, final      sign-off            +0.090     0          +0.025     0         0      695,170
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -45,4 +47,6 @@ outline; both passed through the repair stage on the routed database. Run
 r12 places the final revision in the frozen outline, and run r13 rebuilds
 the frozen base from clean checkouts; its row gives the recorded rebuild.
 Run r14 is an IR-drop study on run r13's layout with the supplies fed at
-the strap ends only.
+the strap ends only. Run r15 reworks the base's clock trees and hold
+repair and signs the base off again, and run r16 lays the final revision
+out in the frozen outline and pins and signs it off.

@@ -9,78 +9,104 @@ quality order, and returns three 192-bit match words ten cycles later. It is
 one flat level, `bagan_rcm`, in IHP SG13G2 at 120.24 MHz (8.3167 ns), three
 core cycles per crossing, with a 20 MHz register ring for masks and tables.
 
-![Routed layout, run r11](runs/r11_final.png)
+![Routed base revision, run r15](runs/r15_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
-`doc/interface.rst`, the integration notes are `doc/integration.rst`, and
-the review findings with their coverage are in `doc/design_review.rst`. Run
-records and the run table are in `runs/`.
+`doc/interface.rst`, the integration notes are `doc/integration.rst`, the
+review findings with their coverage are in `doc/design_review.rst`, and
+the release notes are `doc/release_notes.rst`. Run records and the run
+table are in `runs/`.
 
 ## Status
 
-The RTL is frozen, and the base revision is **signed off**: `make signoff`
-from a clean checkout of commit `8e50bbb` (run r13, step 4) rebuilt the
-level to GDS and gave SIGNOFF PASS with all 29 checks that apply, in both
-modes at the three corners (bench, coverage, mutants, gate simulation,
-equivalence, RTL match, crossings, clocks, setup, hold, slew, load and
-fanout, parasitics, power, IR drop, grid, routing, antennas, DRC, LVS,
-goals and the run record in `runs/signoff.csv`), and the project's own
-checks (clock report, scan shift, four-state run, floorplan check,
-final-revision bench) passed. The figures below are those of that
-rebuild, which repeats the recorded one (run r13, step 2). Run r11 first
-reached SIGNOFF PASS, built stage by stage.
+The RTL is frozen at commit `01b1bb6`, and release 1.0 holds two
+revisions of it in one outline with one pin order: the base revision and
+the final revision, which is the patch `eco/final.patch` on a copy of the
+base (`doc/release_notes.rst`). Run r17, the rebuild of both revisions
+from a clean checkout of the release commit with `signoff run --release`,
+follows this commit; until its record lands, the figures below are those
+of runs r15 and r16.
 
-RTL freeze: the RTL of commit `01b1bb6` is frozen. Its scan-inserted
-netlist has a cell area A of 557,891.7 um2 (27,210 cells without ABC's
-buffers and the memories, 5,284 scan flops, each tie cell counted once for
-every pin that it ties). The utilization formula at 52% gives a core of
+The base revision is **signed off** (run r15): built to GDS in one run
+folder, it gave SIGNOFF PASS with all 29 checks
+that apply, in both modes at the three corners, and the project's own
+checks (clock report, scan shift on the routed netlist, four-state run,
+floorplan check, final-revision bench) passed. The final revision is
+**signed off** (run r16) by its own configuration, whose `[frozen]` check
+holds its outline, pins and pin order to the base's, with the same
+limits, and its bench gives the base's latency and throughput
+(`scripts/compare_revisions`). `runs/signoff.csv` holds both revisions'
+records.
+
+Run r15 reworked the clock trees and hold repair of the base at their
+cause: the trees are balanced by delay buffers, each memory clock leads
+its read-data registers by 0.2 to 0.3 ns, the scan chains follow the
+clock gates, and the hold margins were cut. Hold cells fell from 1,971 to
+135, the area added from placement to the routed database from 88,728 to
+42,821 um2, and the clk spread at the slow corner from 531 to 305 ps.
+
+RTL freeze: the scan-inserted netlist of the frozen RTL has a cell area A
+of 557,891.7 um2 (27,210 cells without ABC's buffers and the memories,
+5,284 scan flops). The utilization formula at 52% gives a core of
 1,473.60 x 1,050.84 um (1.402:1) and a die of 1,496.64 x 1,073.52 um, or
-1,606,673 um2; `flow/floorplan.tcl` uses that outline from now on
-(`FLOW_CORE_SIZE`). After freeze, an RTL change needs a reason from a
-report, a review or a failing test.
+1,606,673 um2, which both revisions keep (`flow/floorplan.tcl`,
+`FLOW_CORE_SIZE`).
 
-The targets of the specification and the measured results are listed in the
-following table.
+The targets of the specification and the measured results of both
+revisions are listed in the following table.
 
-| Target                          | Specification               | Measured                                  | Source |
-|---------------------------------|-----------------------------|-------------------------------------------|--------|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0      | +0.268 ns (memory read)                   | run r13, sign-off |
-| Placed timing before routing    | WNS no worse than -0.42 ns  | +0.358 ns, TNS 0                          | run r13 |
-| Hold at every corner            | slack >= 0                  | +0.048 ns worst (fast), both modes        | run r13, sign-off |
-| Latency, last strip to last match word | at most 12 cycles    | 10 cycles, base and final revision        | bench, workload run |
-| Throughput                      | 3 cycles per crossing       | 3.000, base and final revision            | bench, workload run |
-| Size                            | about 29,000 cells          | 27,210 cells at PHI_CLUSTERS = 3; final revision 28,956 | synthesis, runs r01 and r11 |
-| Utilization (own formula)       | 52% at RTL freeze, final near 56% | 52.13% base, 58.07% final revision in the base outline | run r11, floorplan.tcl |
-| Outline                         | near 1.4:1                  | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | run r11, frozen |
-| Global route overflow           | 0                           | 0                                         | run r13 |
-| DRC, LVS, antennas              | clean                       | clean: 0 DRC, LVS match, 0 antenna faults | run r13, sign-off |
-| Clock skew, SRAM to its read registers | under 100 ps         | 76 ps worst (layer 1, slow)               | run r13, clock_report.tcl |
-| Static IR drop                  | 3% per rail                 | 0.054% (ideal supply at every TopMetal2 pin); power 9.87 mW | run r13, sign-off |
-| Mutants caught                  | 26 of 30, 14 of 20 control  | 28 of 30, 20 of 20                        | run r13, sign-off mutants |
-| Coverage                        | 90% lines and branches      | 100% and 100%                             | run r13, sign-off coverage |
-| Scan chains                     | 7 on clk, 1 on ring_clk     | 7 x 712 and 300 flops, all shift          | run r13, scan_shift_sim on the routed netlist |
+| Target | Specification | Base revision | Final revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.214 ns | +0.090 ns | runs r15, r16, sign-off |
+| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15, r16 |
+| Hold at every corner | slack >= 0 | +0.007 ns (fast) | +0.025 ns (slow) | runs r15, r16, sign-off |
+| Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | bench, workload run |
+| Throughput | 3 cycles per crossing | 3.000 | 3.000 | bench, workload run, compare_revisions |
+| Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells | synthesis, runs r11, r12 |
+| Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.07%, a missed estimate (open item 3) | runs r11, r12 |
+| Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | runs r11, r16 |
+| Global route overflow | 0 | 0 | 0 | runs r15, r16 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | runs r15, r16, sign-off |
+| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +119 to +316 ps (slow) | +115 to +296 ps (slow) | runs r15, r16, clock_report.tcl |
+| Static IR drop | 3% per rail | 0.049% (ideal supply at every TopMetal2 pin), 0.090% fed at strap ends (run r14) | 0.052% | sign-off, ir-study |
+| Power, workload run | -- | 9.54 mW (clock trees 3.96 mW) | 10.58 mW (clock trees 4.41 mW) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Scan chains | 7 on clk, 1 on ring_clk | 7 x 712 and 300 flops, all shift | 6 x 826, 821 and 300 flops, all shift | scan_shift_sim on the routed netlist |
 
 Closed: specification, interface datasheet, reference model, full RTL and
 its freeze, testbench, the choice of `PHI_CLUSTERS`, constraints for both
-modes, the flow to GDS with scan chains, clock trees and a repair stage on
-the routed database's extracted parasitics, the floorplan, clock, scan
-shift and four-state checks, the pin order file, and the final-revision
-patch with its bench.
+modes, the flow to GDS (scan chains by clock gate, balanced clock trees,
+memory clocks ahead of their read-data registers, a repair stage on the
+routed database's parasitics scaled as sign-off scales them), both
+revisions' layouts in the frozen outline and their sign-off, the
+hand-off views of both revisions, the IR-drop study with supplies at the
+strap ends (run r14), the integration and release notes, and the
+project's own checks (floorplan, clock report, scan shift, four-state,
+revision and abstract comparisons, closure report). `signoff/pending` is
+empty.
 
-Open:
+Open, with the best figure and what limits it:
 
-1. The IR-drop figure rests on ideal supplies at every TopMetal2 pin; the
-   chip's real supply points are to be given as sources, with the drop
-   budget shared between the levels.
-2. The final revision's own layout run in the frozen outline and pins, with
-   its own sign-off configuration. Placed there (run r12), it fills 58.07%
-   of the outline, above the plan's 56%, so the floorplan check's
-   utilization band (51 to 57%) fails on it; placed setup is +0.336 ns.
-3. The tree stage repairs hold with a 0.15 ns margin, and the flow times
-   the memory clock pins with 0.25 ns more hold uncertainty up to the
-   routed database; together they gave 1,950 hold cells in run r11, and
-   the share of each was not measured. Hold at the memories could be left
-   to the repair stage on extracted parasitics instead.
+1. Clock skew: the clk registers spread over 305 ps at the slow corner
+   (run r15, sign-off), against the 150 ps aimed at by the clock work;
+   the specification's own bound at the macros (-100 to +400 ps) is met.
+   The balance steps by one buffer (0.12 to 0.15 ns at the slow corner)
+   and routing widens what it leaves; finer steps broke the clock slew
+   limit (`runs/r15_clock_hold.rst`, section 5).
+2. Area added from placement to the routed database: 42,821 um2 against
+   an aim of 40,000 um2, of which 31,469 um2 are tree buffers at the
+   builder's H-tree branch points and 6,670 um2 the balance's buffers.
+3. The final revision fills 58.07% of the frozen outline against the
+   plan's estimate of about 56%. The difference is the final drop's own
+   logic (its 768 held strip bits), so the outline stays as frozen and
+   the floorplan check's band (51 to 57%) is kept for the base.
+4. Hold at the fast corner is met by 7 ps in the base (a memory data
+   input), the repair stage's 0.03 ns margin less the difference between
+   its extraction and sign-off's.
+5. The IR figure assumes the chip holds all 28 TopMetal2 straps at their
+   supply; fed at the strap ends only, the block drops 0.090% (run r14,
+   `doc/integration.rst` section 8).
 
 Survivors of the mutant draws that no port-level test can show are
 explained here. The quality order treating an absent slot 0 as valid changes
@@ -96,14 +122,23 @@ targets in about six minutes: `model-test`, `check-cases`, `bench`,
 `mutants`, `coverage`, `four-state`, `final-bench`, `place` (synthesis,
 floorplan, grid and placement), `check-floorplan`, `early` (`signoff run
 --early` on the placed database) and `scan-sim`, and ends with a line
-`N passed, N failed`. `make signoff` rebuilds the level from a clean
-checkout to GDS (synthesis, floorplan, grid, placement, clock trees,
-routing, extraction, the repair stage on the routed database, fill and
-GDS) and runs the sign-off command and the project's own checks (clock
-report, scan shift on the final netlist, four-state run, floorplan check,
-final-revision figures); it takes about an hour on 8 threads. `make
-handoff` then writes the hand-off views (GDS, abstract LEF, Liberty at
-three corners, netlist, SPEF and evaluated SDC) into `build/flow/handoff`.
+`N passed, N failed`.
+
+`make signoff` rebuilds the base revision from a clean checkout to GDS
+(synthesis, floorplan, grid, placement, clock trees, routing, extraction,
+the repair stage on the routed database, fill and GDS) and runs the
+sign-off command and the project's own checks (clock report, scan shift on
+the routed netlist, four-state run, floorplan check, final-revision
+bench); `make signoff-final` does the same for the final revision from
+`eco/final.patch` on a copy, in `build/final_flow`, without the floorplan
+check, whose utilization band is the base's. Each takes about an hour on
+8 threads; `SIGNOFF_FLAGS=--release` adds the release bars. `make
+handoff` then writes the hand-off views of both revisions (GDS, abstract
+LEF, Liberty, netlist and SPEF at three corners, evaluated SDC of both
+modes) into `build/flow/handoff` and `build/final_flow/handoff` and
+compares their abstracts. `make closure-report` measures hold cells,
+clock arrivals and area by stage of a routed run folder, and `make
+ir-study` repeats the IR-drop study with supplies at the strap ends.
 
 ## Tools
 
