@@ -31,6 +31,7 @@ r13    3             sign-off, clean     +0.268     0          +0.048     0     
 r14    3             IR study            --         --         --         --        --     --
 r15    3             sign-off            +0.214     0          +0.007     0         0      626,250
 r16    3, final      sign-off            +0.090     0          +0.025     0         0      695,170
+r17    3             sign-off, clean     +0.140     0          +0.016     0         0      626,055
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -49,4 +50,6 @@ the frozen base from clean checkouts; its row gives the recorded rebuild.
 Run r14 is an IR-drop study on run r13's layout with the supplies fed at
 the strap ends only. Run r15 reworks the base's clock trees and hold
 repair and signs the base off again, and run r16 lays the final revision
-out in the frozen outline and pins and signs it off.
+out in the frozen outline and pins and signs it off. Run r17 rebuilds both
+revisions from clean checkouts for release 1.0; its row gives the base's
+clean rebuild, and the final revision's repeated run r16.

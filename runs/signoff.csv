@@ -1,19 +1,19 @@
 name,figure,value
 bagan_rcm,bench_cycles_per_crossing,3
 bagan_rcm,bench_latency_cycles,10
-bagan_rcm,cell_area_um2,626247
+bagan_rcm,cell_area_um2,626055
 bagan_rcm,core_area_um2,1.54852e+06
 bagan_rcm,die_area_um2,1.60667e+06
-bagan_rcm,excepted_endpoints,2838
+bagan_rcm,excepted_endpoints,2836
 bagan_rcm,exceptions,16
-bagan_rcm,hold_slack_ns,0.007191
+bagan_rcm,hold_slack_ns,0.016036
 bagan_rcm,max_delays_ns,8
 bagan_rcm,period_ns,8.3167
-bagan_rcm,power_mw,9.53513
-bagan_rcm,setup_slack_ns,0.214148
+bagan_rcm,power_mw,9.45534
+bagan_rcm,setup_slack_ns,0.140479
 bagan_rcm,synth_cells,28580
-bagan_rcm,timed_endpoints,24433
-bagan_rcm,wire_length_um,2.26953e+06
+bagan_rcm,timed_endpoints,24432
+bagan_rcm,wire_length_um,2.26948e+06
 bagan_rcm_final,bench_cycles_per_crossing,3
 bagan_rcm_final,bench_latency_cycles,10
 bagan_rcm_final,cell_area_um2,695169

@@ -22,10 +22,14 @@ table are in `runs/`.
 The RTL is frozen at commit `01b1bb6`, and release 1.0 holds two
 revisions of it in one outline with one pin order: the base revision and
 the final revision, which is the patch `eco/final.patch` on a copy of the
-base (`doc/release_notes.rst`). Run r17, the rebuild of both revisions
-from a clean checkout of the release commit with `signoff run --release`,
-follows this commit; until its record lands, the figures below are those
-of runs r15 and r16.
+base (`doc/release_notes.rst`). Run r17 rebuilds both revisions from
+clean checkouts with `signoff run --release`. At commit `2317113` the
+final revision gave SIGNOFF PASS (30 checks, its record included) and the
+base passed every check but its run record, since the tree builder gave
+another tree in the clean folder (excepted endpoints 2,836 against 2,838);
+the base's record now comes from that clean layout, and step 2 of run r17
+rebuilds both revisions from the commit that carries it. Until step 2
+lands, the figures below are those of runs r15 and r16.
 
 The base revision is **signed off** (run r15): built to GDS in one run
 folder, it gave SIGNOFF PASS with all 29 checks
