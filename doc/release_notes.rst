@@ -10,11 +10,12 @@ Bagan-RCM Release 1.0 Notes
 1 Release
 =========
 
-Release 1.0 of Bagan-RCM holds two revisions of the level ``bagan_rcm``,
-built by one flow in one outline with one pin order. Both are signed off
-(runs r15 and r16), and both are rebuilt from a clean checkout of the
-release commit and judged by ``signoff run --release`` in run r17, whose
-record names the commit.
+Release 1.0 of Bagan-RCM is commit ``f990f57``. It holds two revisions
+of the level ``bagan_rcm``, built by one flow in one outline with one pin
+order. Both were rebuilt from clean checkouts and judged by ``signoff run
+--release`` (run r17): the base from that commit and the final revision
+from commit ``2317113``, which differs only in the base's record rows,
+each with SIGNOFF PASS and 30 checks.
 
 2 Revisions
 ===========
@@ -47,20 +48,20 @@ The measured figures of both revisions are listed in the following table,
 against the specification's targets.
 
 ==============================================  ====================  =====================  =====================
-Target                                          Specification         Base (run r15)         Final (run r16)
+Target                                          Specification         Base (run r17)         Final (run r17)
 ==============================================  ====================  =====================  =====================
-Setup at the slow corner                        slack >= 0            +0.214 ns              +0.090 ns
-Hold at every corner                            slack >= 0            +0.007 ns              +0.025 ns
+Setup at the slow corner                        slack >= 0            +0.140 ns              +0.090 ns
+Hold at every corner                            slack >= 0            +0.016 ns              +0.025 ns
 Latency, last strip to last match word          at most 12 cycles     10 cycles              10 cycles
 Throughput                                      3 cycles a crossing   3.000                  3.000
-Clock skew at each SRAM (register minus SRAM)   -100 to +400 ps       +119 to +316 ps        +115 to +296 ps
-Static IR drop, ideal supplies at the pins      3% per rail           0.049%                 0.052%
+Clock skew at each SRAM (register minus SRAM)   -100 to +400 ps       +132 to +319 ps        +115 to +296 ps
+Static IR drop, ideal supplies at the pins      3% per rail           0.050%                 0.052%
 DRC, LVS, antennas                              clean                 clean                  clean
 Outline, pins, pin order                        frozen with the base  frozen                 equal (``[frozen]``)
 Utilization (own formula)                       near 56% (final)      52.13%                 58.07%
 Mutants caught, control mutants                 26 of 30, 14 of 20    28 of 30, 20 of 20     28 of 30, 20 of 20
 Coverage, lines and branches                    90%                   100%, 100%             100%, 100%
-Power, workload run                             --                    9.54 mW                10.58 mW
+Power, workload run                             --                    9.46 mW                10.58 mW
 ==============================================  ====================  =====================  =====================
 
 Each revision's sign-off configuration includes the locked limits
@@ -77,10 +78,11 @@ the specification.
   plan's estimate of about 56%, because of its 768 held strip bits. The
   outline stays as frozen, and the floorplan check keeps its band (51 to
   57%) for the base.
-- The clk registers spread over 305 ps (base) and 268 ps (final) at the
+- The clk registers spread over 294 ps (base) and 268 ps (final) at the
   slow corner, against the 150 ps aimed at by the clock work of run r15.
 - The area added from placement to the routed database is 42,821 um2
-  (base) and 45,341 um2 (final), against an aim of 40,000 um2.
+  (base, run r15) and 45,341 um2 (final, run r16), against an aim of
+  40,000 um2.
 - The IR figure holds the 28 TopMetal2 straps ideal; fed at the strap
   ends only, the base drops 0.090% (run r14).
 

@@ -21,6 +21,8 @@ Step   Commit    Revision                                Verdict
 =====  ========  ======================================  ==========================================
 1      2317113   base, ``make signoff``                  SIGNOFF FAIL: 29 passed, record failed
 1      2317113   final, ``make signoff-final``           SIGNOFF PASS: 30 passed, record included
+2      f990f57   base, ``make signoff``                  SIGNOFF PASS: 30 passed, record included
+2      f990f57   final, ``make signoff-final``           running at this writing
 =====  ========  ======================================  ==========================================
 
 2 Step 1
@@ -47,3 +49,33 @@ corners, 8 chains shifting, four-state run, floorplan check, final-revision
 bench). ``signoff run --record`` on that clean layout gave SIGNOFF PASS
 with 29 checks and wrote the base's rows of ``runs/signoff.csv``, which
 the next step's commit carries.
+
+3 Step 2: the release
+=====================
+
+Commit ``f990f57`` carries the base's record from the clean layout of
+step 1. Its clean rebuilds ran in the same folders as step 1. CI passed
+its 11 steps again. The base repeated step 1's trees (41 sub-trees
+delayed in the first pass, the same legalized wire length) and gave
+SIGNOFF PASS with 30 checks, the lock and the record among them; the
+project's checks passed (clock report at the three corners, 8 chains
+shifting, four-state run, floorplan check, final-revision bench).
+The final revision's rebuild was still running at this writing; the
+final column below is from step 1. The figures of the release are listed in the following table.
+
+======================================  ====================  ====================
+Figure                                  Base                  Final
+======================================  ====================  ====================
+Setup, slow                             +0.140 ns             +0.090 ns
+Hold, worst corner                      +0.016 ns             +0.025 ns
+clk spread, slow                        294 ps                268 ps
+Register minus memory clock, slow       +132 to +319 ps       +115 to +296 ps
+Routed cell area                        626,055 um2           695,169 um2
+Power (clock trees)                     9.46 mW (3.88 mW)     10.58 mW (4.41 mW)
+IR drop, ideal supplies at the pins     0.050%                0.052%
+DRC, LVS, antennas                      clean                 clean
+Latency, throughput                     10, 3.000             10, 3.000
+======================================  ====================  ====================
+
+The layout picture of the release's base is
+``runs/r17_final.png``.

@@ -9,7 +9,7 @@ quality order, and returns three 192-bit match words ten cycles later. It is
 one flat level, `bagan_rcm`, in IHP SG13G2 at 120.24 MHz (8.3167 ns), three
 core cycles per crossing, with a 20 MHz register ring for masks and tables.
 
-![Routed base revision, run r15](runs/r15_final.png)
+![Routed base revision, release 1.0, run r17](runs/r17_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, the integration notes are `doc/integration.rst`, the
@@ -19,25 +19,25 @@ table are in `runs/`.
 
 ## Status
 
-The RTL is frozen at commit `01b1bb6`, and release 1.0 holds two
-revisions of it in one outline with one pin order: the base revision and
-the final revision, which is the patch `eco/final.patch` on a copy of the
-base (`doc/release_notes.rst`). Run r17 rebuilds both revisions from
-clean checkouts with `signoff run --release`. At commit `2317113` the
-final revision gave SIGNOFF PASS (30 checks, its record included) and the
-base passed every check but its run record, since the tree builder gave
-another tree in the clean folder (excepted endpoints 2,836 against 2,838);
-the base's record now comes from that clean layout, and step 2 of run r17
-rebuilds both revisions from the commit that carries it. Until step 2
-lands, the figures below are those of runs r15 and r16.
+**Release 1.0 is commit `f990f57`.** The RTL is frozen at commit
+`01b1bb6`, and the release holds two revisions of it in one outline with
+one pin order: the base revision and the final revision, which is the
+patch `eco/final.patch` on a copy of the base (`doc/release_notes.rst`).
+Both were rebuilt from clean checkouts of commit `f990f57` by `make
+signoff` and `make signoff-final` with `signoff run --release` (run r17,
+step 2): the base gave **SIGNOFF PASS** with 30 checks, its run record
+included; the final revision's rebuild of this commit was still running
+when this was written, and its rebuild of commit `2317113`, which differs
+only in the base's record rows, gave SIGNOFF PASS with 30 checks (step 1). The figures below come from that rebuild; the layouts it
+repeats are runs r15 (base, its record taken from the clean folder) and
+r16 (final).
 
-The base revision is **signed off** (run r15): built to GDS in one run
-folder, it gave SIGNOFF PASS with all 29 checks
-that apply, in both modes at the three corners, and the project's own
-checks (clock report, scan shift on the routed netlist, four-state run,
-floorplan check, final-revision bench) passed. The final revision is
-**signed off** (run r16) by its own configuration, whose `[frozen]` check
-holds its outline, pins and pin order to the base's, with the same
+The base revision is **signed off**: SIGNOFF PASS with all 30 checks
+that apply (the lock among them), in both modes at the three corners, and
+the project's own checks (clock report, scan shift on the routed netlist,
+four-state run, floorplan check, final-revision bench) passed. The final
+revision is **signed off** by its own configuration, whose `[frozen]`
+check holds its outline, pins and pin order to the base's, with the same
 limits, and its bench gives the base's latency and throughput
 (`scripts/compare_revisions`). `runs/signoff.csv` holds both revisions'
 records.
@@ -61,19 +61,19 @@ revisions are listed in the following table.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.214 ns | +0.090 ns | runs r15, r16, sign-off |
-| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15, r16 |
-| Hold at every corner | slack >= 0 | +0.007 ns (fast) | +0.025 ns (slow) | runs r15, r16, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.140 ns | +0.090 ns | run r17, sign-off |
+| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15 to r17 |
+| Hold at every corner | slack >= 0 | +0.016 ns | +0.025 ns (slow) | run r17, sign-off |
 | Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | bench, workload run |
 | Throughput | 3 cycles per crossing | 3.000 | 3.000 | bench, workload run, compare_revisions |
 | Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells | synthesis, runs r11, r12 |
 | Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.07%, a missed estimate (open item 3) | runs r11, r12 |
 | Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | runs r11, r16 |
-| Global route overflow | 0 | 0 | 0 | runs r15, r16 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | runs r15, r16, sign-off |
-| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +119 to +316 ps (slow) | +115 to +296 ps (slow) | runs r15, r16, clock_report.tcl |
-| Static IR drop | 3% per rail | 0.049% (ideal supply at every TopMetal2 pin), 0.090% fed at strap ends (run r14) | 0.052% | sign-off, ir-study |
-| Power, workload run | -- | 9.54 mW (clock trees 3.96 mW) | 10.58 mW (clock trees 4.41 mW) | sign-off |
+| Global route overflow | 0 | 0 | 0 | runs r15 to r17 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | run r17, sign-off |
+| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +132 to +319 ps (slow) | +115 to +296 ps (slow) | run r17, clock_report.tcl |
+| Static IR drop | 3% per rail | 0.050% (ideal supply at every TopMetal2 pin), 0.090% fed at strap ends (run r14) | 0.052% | run r17, sign-off, ir-study |
+| Power, workload run | -- | 9.46 mW (clock trees 3.88 mW) | 10.58 mW (clock trees 4.41 mW) | run r17, sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Scan chains | 7 on clk, 1 on ring_clk | 7 x 712 and 300 flops, all shift | 6 x 826, 821 and 300 flops, all shift | scan_shift_sim on the routed netlist |
@@ -92,22 +92,23 @@ empty.
 
 Open, with the best figure and what limits it:
 
-1. Clock skew: the clk registers spread over 305 ps at the slow corner
-   (run r15, sign-off), against the 150 ps aimed at by the clock work;
+1. Clock skew: the clk registers spread over 294 ps (base) and 268 ps
+   (final) at the slow corner (run r17, sign-off), against the 150 ps aimed at by the clock work;
    the specification's own bound at the macros (-100 to +400 ps) is met.
    The balance steps by one buffer (0.12 to 0.15 ns at the slow corner)
    and routing widens what it leaves; finer steps broke the clock slew
    limit (`runs/r15_clock_hold.rst`, section 5).
-2. Area added from placement to the routed database: 42,821 um2 against
+2. Area added from placement to the routed database: 42,821 um2 (run r15)
+   against
    an aim of 40,000 um2, of which 31,469 um2 are tree buffers at the
    builder's H-tree branch points and 6,670 um2 the balance's buffers.
 3. The final revision fills 58.07% of the frozen outline against the
    plan's estimate of about 56%. The difference is the final drop's own
    logic (its 768 held strip bits), so the outline stays as frozen and
    the floorplan check's band (51 to 57%) is kept for the base.
-4. Hold at the fast corner is met by 7 ps in the base (a memory data
-   input), the repair stage's 0.03 ns margin less the difference between
-   its extraction and sign-off's.
+4. Hold is met by 16 ps in the base and 25 ps in the final revision (run
+   r17), thin margins left by the repair stage's 0.03 ns on its own
+   extraction.
 5. The IR figure assumes the chip holds all 28 TopMetal2 straps at their
    supply; fed at the strap ends only, the block drops 0.090% (run r14,
    `doc/integration.rst` section 8).
