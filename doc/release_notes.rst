@@ -12,10 +12,9 @@ Bagan-RCM Release 1.0 Notes
 
 Release 1.0 of Bagan-RCM is commit ``f990f57``. It holds two revisions
 of the level ``bagan_rcm``, built by one flow in one outline with one pin
-order. Both were rebuilt from clean checkouts and judged by ``signoff run
---release`` (run r17): the base from that commit and the final revision
-from commit ``2317113``, which differs only in the base's record rows,
-each with SIGNOFF PASS and 30 checks.
+order. Both were rebuilt from clean checkouts of that commit and gave
+SIGNOFF PASS under ``signoff run --release`` with 30 checks each (run r17,
+step 2).
 
 2 Revisions
 ===========

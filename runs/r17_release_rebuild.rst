@@ -22,7 +22,7 @@ Step   Commit    Revision                                Verdict
 1      2317113   base, ``make signoff``                  SIGNOFF FAIL: 29 passed, record failed
 1      2317113   final, ``make signoff-final``           SIGNOFF PASS: 30 passed, record included
 2      f990f57   base, ``make signoff``                  SIGNOFF PASS: 30 passed, record included
-2      f990f57   final, ``make signoff-final``           running at this writing
+2      f990f57   final, ``make signoff-final``           SIGNOFF PASS: 30 passed, record included
 =====  ========  ======================================  ==========================================
 
 2 Step 1
@@ -60,8 +60,10 @@ delayed in the first pass, the same legalized wire length) and gave
 SIGNOFF PASS with 30 checks, the lock and the record among them; the
 project's checks passed (clock report at the three corners, 8 chains
 shifting, four-state run, floorplan check, final-revision bench).
-The final revision's rebuild was still running at this writing; the
-final column below is from step 1. The figures of the release are listed in the following table.
+The final revision repeated step 1 and run r16 to the figure and gave
+SIGNOFF PASS with 30 checks, its frozen check finding no change of
+ports, pins, pin order or outline; its clock report, scan shift, four-state
+run and bench comparison passed. The figures of the release are listed in the following table.
 
 ======================================  ====================  ====================
 Figure                                  Base                  Final
@@ -77,5 +79,8 @@ DRC, LVS, antennas                      clean                 clean
 Latency, throughput                     10, 3.000             10, 3.000
 ======================================  ====================  ====================
 
-The layout picture of the release's base is
+``make views`` then wrote the hand-off views of each revision in its
+clone, and ``scripts/compare_abstracts`` found the two abstracts equal in
+outline (1,496.64 x 1,073.52 um) and in the direction, use and 836 shapes
+of all 676 pins. The layout picture of the release's base is
 ``runs/r17_final.png``.

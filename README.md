@@ -24,13 +24,12 @@ table are in `runs/`.
 one pin order: the base revision and the final revision, which is the
 patch `eco/final.patch` on a copy of the base (`doc/release_notes.rst`).
 Both were rebuilt from clean checkouts of commit `f990f57` by `make
-signoff` and `make signoff-final` with `signoff run --release` (run r17,
-step 2): the base gave **SIGNOFF PASS** with 30 checks, its run record
-included; the final revision's rebuild of this commit was still running
-when this was written, and its rebuild of commit `2317113`, which differs
-only in the base's record rows, gave SIGNOFF PASS with 30 checks (step 1). The figures below come from that rebuild; the layouts it
-repeats are runs r15 (base, its record taken from the clean folder) and
-r16 (final).
+signoff` and `make signoff-final` with `signoff run --release`, and both
+gave **SIGNOFF PASS** with 30 checks, their run records included (run
+r17, step 2). The figures below come from that rebuild. The final
+revision's layout repeats run r16; the base's repeats the clean layout of
+step 1, whose trees differ from run r15's and whose record the release
+commit carries.
 
 The base revision is **signed off**: SIGNOFF PASS with all 30 checks
 that apply (the lock among them), in both modes at the three corners, and
