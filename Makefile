@@ -6,8 +6,11 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# Every layout stage runs on 8 threads. The thread count decides some of
+# the tools' results, so it is fixed here rather than taken from the
+# command line, and it is part of each stage's content stamp.
 FLOW_DIR     ?= build/flow
-FLOW_THREADS ?= 8
+override FLOW_THREADS := 8
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,15 +20,16 @@ ORFS_RESULT  := $(FLOW_DIR)/orfs/results/ihp-sg13g2/bagan_rcm/base
 
 export FLOW_DIR FLOW_THREADS
 
-# The layout stages run without address-space randomization: the clock
-# tree builder's trees followed the process's memory layout, on one thread
-# as on eight (run r13), and with it fixed they repeat.
-STAGE := setarch $(shell uname -m) -R openroad -exit -no_init
+# The layout stages run in a fixed view of the checkout and run folder,
+# with a fixed environment and without address-space randomization, so
+# that a stage's result does not follow the folder it is built in (run
+# r18; flow/run_stage).
+STAGE := flow/run_stage
 
 # The final revision's layout reads the patched copy (RTL_DIR, see below).
 RTL_DIR    ?= rtl
 RTL_FILES  := $(sort $(wildcard $(RTL_DIR)/*.v))
-FLOW_SETUP := flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc
+FLOW_SETUP := flow/settings.tcl flow/run_stage constraints/func.sdc constraints/scan_shift.sdc
 
 .PHONY: all help cases check-cases model-test bench mutants coverage four-state \
         synth floorplan grid place check-floorplan early place-image scan-sim \
@@ -67,7 +71,7 @@ help:
 # so a fresh checkout over a kept build folder reuses what is still valid.
 define stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
+	@{ cat $(2); echo "threads $(FLOW_THREADS)"; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 

@@ -37,7 +37,10 @@ proc load_count {net} {
     return [expr {$count + [llength [$net getBTerms]]}]
 }
 
-# Flops that take a memory's read data, through repair buffers if any
+# Flops that take a memory's read data, through repair buffers if any,
+# sorted by name. A list of object handles sorts by address, which follows
+# the process's memory layout, and the order decides below which gate a
+# memory's clock joins.
 proc read_registers {table} {
     set found {}
     set nets {}
@@ -59,7 +62,8 @@ proc read_registers {table} {
             }
         }
     }
-    return [lsort -unique $found]
+    set block [ord::get_db_block]
+    return [lmap name [lsort -unique [lmap inst $found {$inst getName}]] {$block findInst $name}]
 }
 
 # The cell above the tree's buffers on a flop's clock path: a clock gate
@@ -154,6 +158,7 @@ set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set buffer_offset [ord::microns_to_dbu 14.0]
 
 # The read-data gates of each memory, the one with most registers first
+# and gates with as many in name order
 set table_gates [dict create]
 set table_registers [dict create]
 foreach table $tables {
@@ -165,7 +170,8 @@ foreach table $tables {
         dict incr gate_counts [[clock_source $flop] getName]
     }
     set gates {}
-    foreach {gate_name count} [lsort -stride 2 -index 1 -integer -decreasing $gate_counts] {
+    set by_name [lsort -stride 2 -index 0 $gate_counts]
+    foreach {gate_name count} [lsort -stride 2 -index 1 -integer -decreasing $by_name] {
         lappend gates [$block findInst $gate_name]
     }
     dict set table_gates $name $gates
