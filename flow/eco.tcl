@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     dict set nets_before [$net getName] [net_key $net]
 }
 
@@ -133,6 +133,26 @@ proc table_load_violators {} {
     return $pins
 }
 
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. The routed wire to a far leaf sink reads more than the tree
+# stage's estimate: one buffer in run r18 drove a flop 670 um away at 158
+# ps (typical) and 238 ps (slow, in this session's parasitics), about 1.5
+# times as much. Standard-cell clock pins over 0.20 ns at the slow corner,
+# about 130 ps at the typical one, get a larger drive on their buffer.
+set clock_slew_limit [setting FLOW_ECO_CLOCK_SLEW 0.20]
+
+proc clock_slew_violators {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::clock_slew_limit} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
 # A place beside a memory pin, outside the memory's halo, on the side that
 # faces the core's middle
 proc beside_pin {iterm} {
@@ -175,9 +195,32 @@ proc buffer_loads {loads location} {
 set ::eco_buffers 0
 set ::buffered_outputs [dict create]
 for {set round 1} {$round <= 4} {incr round} {
+    set clock_violators [lsort -unique [clock_slew_violators]]
     set violators [lsort -unique [concat [electrical_violators] [table_slew_violators] [table_load_violators]]]
-    puts "eco: round $round, [llength $violators] pins over a slew or load limit"
-    if {![llength $violators]} break
+    puts "eco: round $round, [llength $violators] pins over a slew or load limit, [llength $clock_violators] clock pins over [format %.2f $::clock_slew_limit] ns"
+    if {![llength $violators] && ![llength $clock_violators]} break
+
+    # A clock pin's buffer takes the next larger drive. A clock gate or the
+    # largest buffer is left as it is and named here.
+    set clock_drivers [dict create]
+    foreach pin_name $clock_violators {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco: $pin_name has [llength $driver] drivers"
+        }
+        dict set clock_drivers [get_full_name $driver] $pin_name
+    }
+    dict for {driver_name pin_name} $clock_drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
+        set master [[$inst getMaster] getName]
+        set target [larger_drive $master]
+        if {[string match sg13g2_buf_* $master] && $target ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $target]
+            puts "eco: clock buffer [$inst getName] $master to $target, for $pin_name"
+        } else {
+            puts "eco: clock pin $pin_name over the limit, its driver [$inst getName] ($master) left as it is"
+        }
+    }
 
     # One repair for each driver, whichever of its pins is over; the memory
     # inputs among them are kept for a driver that cannot be sized up.
@@ -288,7 +331,7 @@ foreach inst [$block getInsts] {
 
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$net getName]
     set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]}]
     if {!$touched} {
