@@ -32,9 +32,13 @@ report_stage 6_1_global_unrepaired
 # and 23 in the base (run r16), and the extraction far fewer (7 cells in
 # the base). The cells are legalized once more and the block is routed
 # again, which takes seconds. After the antenna diodes the timer refused
-# further repair (EST-0104), so it comes first.
-set setup_margin [setting FLOW_ROUTE_SETUP_MARGIN 0.05]
-if {[sta::worst_slack_cmd max] < 0} {
+# further repair (EST-0104), so it comes first, and it leaves room for the
+# diodes: in the final revision of run r18 the repair reached +0.077 ns
+# and the diodes on the long fanout nets of its CONTROL register then took
+# the path to -0.124 ns. Setup under 0.25 ns is therefore repaired to
+# 0.25 ns.
+set setup_margin [setting FLOW_ROUTE_SETUP_MARGIN 0.25]
+if {[sta::worst_slack_cmd max] * 1e9 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
     detailed_placement
     check_placement -verbose
