@@ -286,12 +286,15 @@ for {set round 1} {$round <= 4} {incr round} {
 # Repair
 # ==========================================================================
 
-# Setup at the slow corner and hold at both. The margins are small, since
-# the parasitics are those that sign-off extracts with the same rules.
-# repair_design is left out: on a routed net it sees no wire (EST-0027),
-# and in run r10 it put a buffer 1 on a routed net of 79 fF, whose slew
-# then broke the memory input's limit.
-set setup_margin [setting FLOW_ECO_SETUP_MARGIN 0.03]
+# Setup at the slow corner and hold at both. The parasitics are those
+# that sign-off extracts with the same rules, but a net that the repair
+# changes falls back to the placement estimate until it is routed again:
+# in run r18 the final revision's repair read +0.052 ns on the paths it
+# had changed, and sign-off -0.016 ns. Setup is therefore repaired to
+# 0.10 ns, hold to 0.03 ns. repair_design is left out: on a routed net it
+# sees no wire (EST-0027), and in run r10 it put a buffer 1 on a routed
+# net of 79 fF, whose slew then broke the memory input's limit.
+set setup_margin [setting FLOW_ECO_SETUP_MARGIN 0.10]
 set hold_margin  [setting FLOW_ECO_HOLD_MARGIN 0.03]
 
 repair_timing -setup -setup_margin $setup_margin -verbose
