@@ -225,3 +225,17 @@ following table with the run that showed each.
      - The extraction stage writes each corner's parasitics scaled as
        sign-off scales them, and the repair stage reads those.
      - run r16
+   * - L6
+     - A clean checkout in another folder did not rebuild the signed-off
+       base: the base failed its record (2,838 excepted endpoints against
+       2,836) with another layout's figures. The clock stage sorted the
+       memories' read-data registers as object handles, in address order,
+       and the addresses followed the folder's path and the environment;
+       the memory clocks then joined other nets. The endpoint count moved
+       with an antenna diode on a reset net in the scan-shift mode.
+     - serious
+     - The registers and tied gates are sorted by name; every layout
+       stage runs in a fixed view of the checkout and run folder with a
+       fixed environment, on a fixed 8 threads.
+     - run r18; ``scripts/compare_stages`` on two clean checkouts in
+       different folders

@@ -19,6 +19,21 @@ table are in `runs/`.
 
 ## Status
 
+**Release 1.0.1 is in preparation (run r18).** A rebuild of release 1.0
+from a clean checkout in another folder gave another base layout and
+failed its record (2,838 excepted endpoints against 2,836). The causes
+are in `runs/r18_repeatable_layout.rst`: the clock stage sorted the
+memories' read-data registers by address, and the addresses followed the
+folder and the environment. The flow now sorts them by name, runs every
+layout stage in a fixed view of the checkout and run folder
+(`flow/run_stage`) on a fixed 8 threads, and `scripts/compare_stages`
+compares two builds stage by stage; both revisions have rebuilt
+identically in two folders. Three further flow fixes followed from the
+sign-off of that layout (run r18, section 5), and the sign-off of release
+1.0.1 is open. Until it is stated here, release 1.0 below is the last
+signed-off release, with the limit that its base rebuilt to the
+signed-off layout only in the folder of run r17.
+
 **Release 1.0 is commit `f990f57`.** The RTL is frozen at commit
 `01b1bb6`, and the release holds two revisions of it in one outline with
 one pin order: the base revision and the final revision, which is the
