@@ -32,6 +32,7 @@ r14    3             IR study            --         --         --         --    
 r15    3             sign-off            +0.214     0          +0.007     0         0      626,250
 r16    3, final      sign-off            +0.090     0          +0.025     0         0      695,170
 r17    3             sign-off, clean     +0.140     0          +0.016     0         0      626,055
+r18    3, final      sign-off, clean     +0.158     0          +0.002     0         0      626,589
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -52,4 +53,8 @@ the strap ends only. Run r15 reworks the base's clock trees and hold
 repair and signs the base off again, and run r16 lays the final revision
 out in the frozen outline and pins and signs it off. Run r17 rebuilds both
 revisions from clean checkouts for release 1.0; its row gives the base's
-clean rebuild, and the final revision's repeated run r16.
+clean rebuild, and the final revision's repeated run r16. Run r18 finds
+why a clean checkout in another folder did not repeat run r17, makes the
+flow repeat in any folder, and rebuilds both revisions for release 1.0.1;
+its row gives the base, and the final revision had setup +0.070 ns, hold
++0.003 ns and 695,082 um2.

@@ -215,4 +215,88 @@ scan-shift mode only.
 6 Release 1.0.1
 ===============
 
-RELEASE
+Commit ``4f2d7d4`` carries the record: the base's rows from step 2 (its
+layout unchanged by step 3, byte for byte) and the final revision's from
+step 3, each written by ``signoff run --record``, which passed with 29
+checks. The release was then shown as follows, each clone with an empty
+``HOME`` and each layout stage on 8 threads.
+
+- Two clean clones of commit ``4f2d7d4`` were started together:
+  ``/var/cache/bagan_rcm/r101/base``, with a lock beside it, ran ``make
+  signoff SIGNOFF_FLAGS=--release``, and
+  ``/tmp/bagan_rcm_release_101/second_parent/final_checkout``, with none
+  beside it, ran ``make signoff-final SIGNOFF_FLAGS=--release``.
+- The clones of section 5 were brought to commit ``4f2d7d4``, where make
+  found every stage current: ``rel/p`` ran ``make signoff`` and ``rel/pf``
+  ``make signoff-final``, both with ``SIGNOFF_FLAGS=--release`` and
+  ``SIGNOFF_JOBS=4``, side by side.
+- ``checkout_q``, at commit ``4f2d7d4`` with both revisions current, ran
+  ``make handoff``.
+- A clean clone ran ``bash .ci/run``.
+
+The verdicts are listed in the following table.
+
+=================================================================  ========  ========================================================
+Clone                                                              Revision  Result
+=================================================================  ========  ========================================================
+``/var/cache/bagan_rcm/r101/base``                                 base      SIGNOFF PASS, 30 checks (lock and record included);
+                                                                             project's checks passed; 45 minutes
+``/tmp/bagan_rcm_release_101/second_parent/final_checkout``        final     SIGNOFF PASS, 30 checks (frozen and record included;
+                                                                             lock not applicable inside the patched copy); project's
+                                                                             checks passed; 55 minutes
+``/var/cache/bagan_rcm/rel/p``                                     base      SIGNOFF PASS, 30 checks (lock and record included);
+                                                                             project's checks passed
+``/var/cache/bagan_rcm/rel/pf``                                    final     SIGNOFF PASS, 30 checks (frozen and record included;
+                                                                             lock not applicable inside the patched copy); project's
+                                                                             checks passed
+``/tmp/bagan_rcm_q/deeper/checkout_q``                             both      ``make handoff``: views of both revisions written;
+                                                                             ``compare_abstracts`` equal (outline, 676 pins, 836
+                                                                             shapes)
+=================================================================  ========  ========================================================
+
+The project's checks are the clock report at the three corners, the
+scan shift of all 8 chains on the routed netlist, the four-state run, the
+floorplan check (base only) and the final revision's bench against the
+base's (``scripts/compare_revisions``: latency 10 and 3 cycles a crossing
+in both). ``scripts/compare_stages`` found the clean base identical at
+every stage to the base of ``rel/p`` and of ``checkout_q``, every
+database byte for byte, the routed and final DEF files and the GDS with
+its write times set to zero (``runs/r18_compare_release_base.txt``), and
+the clean final revision identical in the same way to that of ``rel/pf``
+and of ``checkout_q`` (``runs/r18_compare_release_final.txt``). Each
+revision has thus been built in three folders of different paths, two of
+them under other parents, to one layout. CI passed its 11 steps in 526 s
+in a clean clone of commit ``e81e0c1``, which adds ``unshare`` and
+``setarch`` to its tool check.
+
+The figures of release 1.0.1 are listed in the following table.
+
+======================================  ====================  ====================
+Figure                                  Base                  Final
+======================================  ====================  ====================
+Setup, slow                             +0.158 ns             +0.070 ns
+Hold, worst corner                      +0.002 ns (fast)      +0.003 ns
+clk spread, slow                        317 ps                425 ps
+Register minus memory clock, slow       +133 to +331 ps       +114 to +314 ps
+Routed cell area                        626,589 um2           695,082 um2
+Area added, placement to routed         43,163 um2            45,255 um2
+Power (clock trees)                     9.48 mW (3.90 mW)     10.59 mW (4.42 mW)
+IR drop, ideal supplies at the pins     0.047%                0.052%
+DRC, LVS, antennas                      clean                 clean
+Timed, excepted endpoints               24,433, 2,838         27,628, 2,856
+Latency, throughput                     10, 3.000             10, 3.000
+======================================  ====================  ====================
+
+Both hold margins are thin: the repair stage repairs hold to 0.03 ns on
+its own extraction, and sign-off reads up to 28 ps less (the base's worst
+is a memory data input at the fast corner). The final revision's clk
+spread grew from 268 ps (release 1.0) to 425 ps, with its ungated
+registers 100 to 120 ps after the gated groups once routed; the cause is
+not traced. Neither is a target of the specification, and both stand in
+the README's open items.
+
+The times of the two clean clones, run side by side on this machine, were
+45 minutes for ``make signoff`` and 55 minutes for ``make
+signoff-final``, with the two sign-off runs of ``rel/p`` and ``rel/pf``,
+CI and the hand-off views beside them for their first quarter hour. Neither target was timed alone. The layout picture of
+the release's base is ``runs/r18_final.png``.
