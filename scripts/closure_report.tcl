@@ -977,8 +977,8 @@ puts "4 Hold slack by endpoint class"
 puts ""
 puts "Endpoints by hold slack (ns) in the sign-off view: the tree stage's database with its hold cells"
 puts "removed again and as written, on the placement estimate, and the final routed database. The tree"
-puts "stage repaired to 0.15 ns, and to 0.35 ns at the memory inputs, which it timed with 0.20 ns more"
-puts "hold uncertainty."
+puts "stage repairs hold to the margin that flow/cts.tcl sets (0.05 ns since run r15; in run r13 it was"
+puts "0.15 ns, and 0.35 ns at the memory inputs, which it timed with 0.20 ns more hold uncertainty)."
 foreach corner $corners {
     puts ""
     puts [format "%-20s %-22s %s %7s" $corner class [join [lmap title $bin_titles {format %7s $title}] { }] worst]
