@@ -140,8 +140,6 @@ Open, with the best figure and what limits it:
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
-7. `make signoff` and `make signoff-final` were timed side by side (45
-   and 55 minutes, run r18), not alone.
 
 Survivors of the mutant draws that no port-level test can show are
 explained here. The quality order treating an absent slot 0 as valid changes
@@ -173,8 +171,8 @@ namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place instead, and its
 layout may then follow the folder). Run side by side in two clean
 clones on this machine (with two sign-off runs, CI and the hand-off views
 beside them for their first quarter hour), `make signoff` took 45 minutes
-and `make signoff-final` 55 (run r18, section 6); neither was timed
-alone.
+and `make signoff-final` 55 (run r18, section 6); alone, one after the
+other in one clean clone, they took 40 and 51 minutes.
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the two
 targets run one after the other, since both remake the final revision's
 patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B` compares
