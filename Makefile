@@ -100,7 +100,7 @@ $(FLOW_DIR)/extract.inputs: FORCE
 	$(call stamp,$@,flow/extract.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/eco.inputs: FORCE
-	$(call stamp,$@,flow/eco.tcl flow/detail_route.tcl $(FLOW_SETUP))
+	$(call stamp,$@,flow/eco.tcl flow/detail_route.tcl flow/extract.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/finish.inputs: FORCE
 	$(call stamp,$@,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP))
@@ -292,13 +292,22 @@ ir-study:
 	signoff run signoff/bagan_rcm_ir_edge.toml --only ir -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out build/signoff_ir_edge
 
 # Hold cells by cause, clock arrivals and area by stage of a routed run
-# folder, one timing session a corner. It builds nothing.
-CLOSURE_FLOW ?= $(FLOW_DIR)
+# folder, one timing session a corner, then its clock power and insertion
+# delay on the sign-off output in CLOSURE_SIGNOFF, and a picture of the
+# clock nets. It builds nothing.
+CLOSURE_FLOW    ?= $(FLOW_DIR)
+CLOSURE_SIGNOFF ?= build/signoff_full
+PYTHON_EXE      ?= python3
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 .PHONY: closure-report
 
 closure-report:
 	CLOSURE_FLOW=$(CLOSURE_FLOW) openroad -exit -no_init scripts/closure_report.tcl
+	CLOSURE_FLOW=$(CLOSURE_FLOW) CLOSURE_SIGNOFF=$(CLOSURE_SIGNOFF) openroad -exit -no_init scripts/clock_tree_report.tcl
+	$(PYTHON_EXE) scripts/clock_image.py --def $(CLOSURE_FLOW)/final.def $(addprefix --lef ,$(LEF_FILES)) \
+	    --out $(CLOSURE_FLOW)/clock.png
 
 # ==========================================================================
 # Continuous integration

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 
 proc is_flop {inst} {
@@ -92,10 +93,8 @@ proc mean_arrival {flops} {
 # Table memory clock pins
 # ==========================================================================
 
-# The tree builder puts macros on a tree of their own, which arrives far
-# from the registers that take the read data. The memory clock pins are
-# therefore left out of the tree and joined to the read-data registers'
-# branch afterwards.
+# The memory clock pins are taken off the port net here and join the top
+# tree beside the clock gates, then get their own lead further below.
 set table_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -109,49 +108,720 @@ foreach table $tables {
 }
 
 # ==========================================================================
-# Clock trees
+# Clock cells
 # ==========================================================================
 
-# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most 8 sinks and the trunk is buffered every 100 um. On a small gated net
-# the branches are too short for a buffer, and the root then drove all 16
-# leaf buffers, so every branch point of 10 um or more gets one.
-set cluster_size     [setting FLOW_CTS_CLUSTER_SIZE 8]
-set cluster_diameter [setting FLOW_CTS_CLUSTER_DIAMETER 60]
-set buffer_distance  [setting FLOW_CTS_BUFFER_DISTANCE 100]
-set branch_distance  [setting FLOW_CTS_BRANCH_DISTANCE 10]
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
 
-# Left to itself the tree builder put sg13g2_buf_8 at every node of its
-# H-trees, most of which drive two or four short branches: 2,110 buffers
-# and 49,769 um2 in run r13. The nodes and the leaves, with up to 8 flops
-# each, take sg13g2_buf_4. With sg13g2_buf_2 at the nodes the trees came
-# out twice as uneven (run r15). The dummy loads are left out, since the
-# balance below evens the branches.
-#
-# The tree builder gave different trees from one placement on 8 threads
-# (run r11 and its rebuild from a clean checkout), so it runs on one
-# thread. It still followed the process's memory layout (run r13), so make
-# runs every stage without address-space randomization.
-set_thread_count 1
-clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -tree_buf sg13g2_buf_4 \
-    -sink_clustering_buffer sg13g2_buf_4 \
-    -sink_clustering_enable \
-    -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers $buffer_distance \
-    -branching_point_buffers_distance $branch_distance \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-set_thread_count $threads
+proc clock_input {inst} {
+    if {[is_clock_gate $inst]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+    if {[is_clock_gate $inst]} {
+        return [$inst findITerm GCLK]
+    }
+    return [$inst findITerm X]
+}
+
+# Tree cells and registers on a clock net. Memories are left out, as are
+# cells with no output net and the antenna diodes of later stages.
+proc clock_loads {net} {
+    set cells {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_antenna* [$master getName]]} continue
+        if {[is_flop $inst]} {
+            lappend flops $inst
+            continue
+        }
+        set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+        if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] eq "NULL"} continue
+        if {[is_buffer $inst] || [is_clock_gate $inst]} {
+            lappend cells $inst
+        } else {
+            error "clock trees: [$inst getName] ([$master getName]) on clock net [$net getName]"
+        }
+    }
+    return [list $cells $flops]
+}
 
 # ==========================================================================
-# Table memory clocks on the read-data branch
+# Clock groups
 # ==========================================================================
 
+# The trees are built here rather than by clock_tree_synthesis, whose
+# H-trees put a buffer at every branch point over 10 um (2,103 buffers and
+# a mean clk arrival of 3.1 ns at the slow corner in release 1.0.1). Every
+# register sits at the same depth: port, trunk, top tree, clock gate,
+# gate driver, leaf buffer, register. A gate with more registers than its
+# driver's leaves can take is cloned by region, and the ungated registers
+# get a buffer in place of a gate, so that every branch has the same cells
+# in the same order and the trees need no balance buffers.
+set leaf_size       [setting FLOW_CTS_LEAF_SIZE 8]
+set tree_fanout     [setting FLOW_CTS_TREE_FANOUT 8]
+set trunk_step      [ord::microns_to_dbu [setting FLOW_CTS_TRUNK_STEP 450]]
+set leaf_cell       [setting FLOW_CTS_LEAF_CELL sg13g2_buf_4]
+set leaf_span       [ord::microns_to_dbu [setting FLOW_CTS_LEAF_SPAN 300]]
+set group_span      [ord::microns_to_dbu [setting FLOW_CTS_GROUP_SPAN 400]]
+set driver_cell     [setting FLOW_CTS_DRIVER_CELL sg13g2_buf_16]
+set node_cell       [setting FLOW_CTS_NODE_CELL sg13g2_buf_16]
+set trunk_cell      [setting FLOW_CTS_TRUNK_CELL sg13g2_buf_16]
+set ungated_cell    [setting FLOW_CTS_UNGATED_CELL sg13g2_buf_1]
+
+set db [ord::get_db]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A sink is {x y instance pin}. Sinks are sorted by name before any cut,
+# so that the trees do not follow the order of object handles.
+proc sink_of {inst pin} {
+    return [concat [center $inst] [list [$inst getName] $pin]]
+}
+
+proc centroid {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+    }
+    set count [llength $sinks]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Splits sinks into parts of nearly equal count, cutting across the wider
+# side of their box each time
+proc split_sinks {sinks parts} {
+    if {$parts <= 1} {
+        return [list $sinks]
+    }
+    lassign [span $sinks] width height
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -index 2 [lsort -index 3 $sinks]]]
+    set low [expr {$parts / 2}]
+    set cut [expr {int(round(double([llength $sorted]) * $low / $parts))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+        [split_sinks [lrange $sorted $cut end] [expr {$parts - $low}]]]
+}
+
+proc add_cell {master name location} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    lassign $location x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Moves the sinks' pins onto a new net driven by the given pin
+proc drive_sinks {driver net_name sinks} {
+    set net [odb::dbNet_create $::block $net_name]
+    $net setSigType CLOCK
+    $driver connect $net
+    foreach sink $sinks {
+        set pin [[$::block findInst [lindex $sink 2]] findITerm [lindex $sink 3]]
+        $pin disconnect
+        $pin connect $net
+    }
+    return $net
+}
+
+proc ceil_div {a b} {
+    return [expr {($a + $b - 1) / $b}]
+}
+
+# ==========================================================================
+# Leaf clusters and gate groups
+# ==========================================================================
+
+# Registers are cut into clusters of at most leaf_size, the kit's fanout
+# limit, and no wider than leaf_span (width plus height), each under a
+# leaf buffer at its centroid. The cuts halve the set along its wider side
+# in the ratio of the parts on either side.
+proc split_sinks_once {sinks parts} {
+    lassign [span $sinks] width height
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -index 2 [lsort -index 3 $sinks]]]
+    set cut [expr {int(round(double([llength $sorted]) * ($parts / 2) / $parts))}]
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+proc cluster_sinks {sinks size width} {
+    set parts [ceil_div [llength $sinks] $size]
+    if {$parts == 1} {
+        if {[tcl::mathop::+ {*}[span $sinks]] <= $width || [llength $sinks] == 1} {
+            return [list $sinks]
+        }
+        set parts 2
+    }
+    set clusters {}
+    foreach part [split_sinks_once $sinks $parts] {
+        set clusters [concat $clusters [cluster_sinks $part $size $width]]
+    }
+    return $clusters
+}
+
+# Clusters in groups of at most tree_fanout and no wider than group_span,
+# cut by their centroids
+proc cluster_groups {clusters} {
+    set index 0
+    set points {}
+    foreach cluster $clusters {
+        lappend points [concat [centroid $cluster] [list [format %06d $index] $index]]
+        incr index
+    }
+    set groups {}
+    foreach part [cluster_sinks $points $::tree_fanout $::group_span] {
+        lappend groups [lmap point $part {lindex $clusters [lindex $point 3]}]
+    }
+    return $groups
+}
+
+# A gate drives one driver, which takes at most tree_fanout leaves. A gate
+# with more leaves is cloned, the clones named after it with a number, and
+# each takes the leaves of one region. The ungated registers of a port are
+# grouped the same way under a buffer in place of a gate.
+set groups {}
+set clone_count 0
+set ungated_count 0
+foreach port {clk ring_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set gate_names {}
+    set ungated {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend ungated [sink_of $inst CLK]
+        } elseif {[is_clock_gate $inst]} {
+            lappend gate_names [$inst getName]
+        } elseif {![[$inst getMaster] isBlock]} {
+            error "clock trees: [$inst getName] on $port is neither a register nor a clock gate"
+        }
+    }
+
+    foreach name [lsort $gate_names] {
+        set gate [$block findInst $name]
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set registers {}
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend registers [sink_of [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+        set parts [cluster_groups [cluster_sinks $registers $leaf_size $leaf_span]]
+        lappend groups [list $port $name [lindex $parts 0]]
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set clone [odb::dbInst_create $block [$gate getMaster] ${name}_clone$index]
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            drive_sinks [$clone findITerm GCLK] [$gate_net getName]_clone$index [concat {*}$part]
+            lappend groups [list $port [$clone getName] $part]
+            incr clone_count
+        }
+    }
+
+    set index 0
+    foreach part [cluster_groups [cluster_sinks $ungated $leaf_size $leaf_span]] {
+        set registers [concat {*}$part]
+        set cell [add_cell $ungated_cell clock_${port}_ungated_$index [centroid $registers]]
+        [$cell findITerm A] connect $net
+        drive_sinks [$cell findITerm X] clock_${port}_ungated_net_$index $registers
+        lappend groups [list $port [$cell getName] $part]
+        incr index
+        incr ungated_count
+    }
+}
+puts "clock groups: [llength $groups], $clone_count clock gate clones, $ungated_count ungated groups"
+
+# ==========================================================================
+# Gate drivers and leaf buffers
+# ==========================================================================
+
+# Each gate sits at the centroid of its registers, with its driver beside
+# it, and each cluster under a leaf buffer at its centroid.
+set leaf_count 0
+set group_index 0
+set top_sinks [dict create clk {} ring_clk {}]
+set port_drivers [dict create clk {} ring_clk {}]
+set register_group [dict create]
+foreach group $groups {
+    lassign $group port name clusters
+    set gate [$block findInst $name]
+    set location [centroid [concat {*}$clusters]]
+    $gate setLocation {*}[lmap value $location {expr {$value - 2000}}]
+    $gate setPlacementStatus PLACED
+
+    set leaves {}
+    foreach sink [concat {*}$clusters] {
+        dict set register_group [lindex $sink 2] $group_index
+    }
+    foreach cluster $clusters {
+        set leaf [add_cell $leaf_cell clock_leaf_$leaf_count [centroid $cluster]]
+        drive_sinks [$leaf findITerm X] clock_leaf_net_$leaf_count $cluster
+        lappend leaves [sink_of $leaf A]
+        incr leaf_count
+    }
+
+    set driver [add_cell $driver_cell clock_driver_$group_index $location]
+    set gate_net [[clock_output $gate] getNet]
+    drive_sinks [$driver findITerm X] clock_driver_net_$group_index $leaves
+    [$driver findITerm A] connect $gate_net
+    dict lappend top_sinks $port [sink_of $gate [[[clock_input $gate] getMTerm] getName]]
+    dict lappend port_drivers $port [$driver getName]
+    incr group_index
+}
+puts "clock leaves: $leaf_count leaf buffers, $group_index gate drivers"
+
+# ==========================================================================
+# Scan chains by clock group
+# ==========================================================================
+
+# The chains were stitched at placement with each gate's registers
+# together, in strips from west to east. The clones split a gate's
+# registers by region, so the clones' registers alternated along a chain
+# (646 shift hops across groups in run r19, against 198 in run r15). The
+# chains of each clock are therefore stitched again from the same sequence
+# with the registers of one group together, the groups in the order in
+# which the chains first reached them and each group's registers in their
+# old order, and cut again into chains of equal length. A cut never falls
+# between a synchronizer's two stages. Repair buffers left on old links
+# are removed.
+proc scan_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_flop $inst]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            error "scan chains: [$inst getName] on the shift path of [[$iterm getInst] getName]"
+        }
+        dict set ::scan_buffers [$inst getName] 1
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc keep_synchronizers {chain} {
+    foreach inst $chain {
+        if {[regsub {/stage1([^/]*)$} [$inst getName] {/stage2\1} partner_name]} {
+            set partner [$::block findInst $partner_name]
+            if {$partner eq "NULL" || [lsearch -exact $chain $partner] < 0} continue
+            set chain [lsearch -all -inline -not -exact $chain $partner]
+            set chain [linsert $chain [expr {[lsearch -exact $chain $inst] + 1}] $partner]
+        }
+    }
+    return $chain
+}
+
+proc by_group {registers} {
+    set order {}
+    set members [dict create]
+    foreach inst $registers {
+        set group [dict get $::register_group [$inst getName]]
+        if {![dict exists $members $group]} {
+            lappend order $group
+        }
+        dict lappend members $group $inst
+    }
+    return [keep_synchronizers [concat {*}[lmap group $order {dict get $members $group}]]]
+}
+
+set scan_buffers [dict create]
+set chain_heads {}
+set chain_tails {}
+set sequences [dict create clk {} ring_clk {}]
+set chain_ports {}
+for {set index 0} {[set tail [$block findInst scan_out_${index}_buffer]] ne "NULL"} {incr index} {
+    set chain [list [scan_driver [$tail findITerm A]]]
+    while {[set previous [scan_driver [[lindex $chain 0] findITerm SCD]]] ne ""} {
+        set chain [linsert $chain 0 $previous]
+    }
+    lappend chain_heads [[[lindex $chain 0] findITerm SCD] getNet]
+    lappend chain_tails $tail
+    set port [lindex $groups [dict get $register_group [[lindex $chain 0] getName]] 0]
+    lappend chain_ports $port
+    dict set sequences $port [concat [dict get $sequences $port] $chain]
+}
+
+# New chains of each port, in the order of the old ones
+set new_chains [dict create]
+foreach port {clk ring_clk} {
+    set sequence [by_group [dict get $sequences $port]]
+    set count [llength [lsearch -all -exact $chain_ports $port]]
+    set length [ceil_div [llength $sequence] $count]
+    set start 0
+    for {set chain 1} {$chain <= $count} {incr chain} {
+        set end [expr {min($chain * $length, [llength $sequence])}]
+        while {$end < [llength $sequence] && [regexp {/stage1[^/]*$} [[lindex $sequence [expr {$end - 1}]] getName]]} {
+            incr end
+        }
+        dict lappend new_chains $port [lrange $sequence $start [expr {$end - 1}]]
+        set start $end
+    }
+}
+
+set scan_hops 0
+for {set index 0} {$index < [llength $chain_ports]} {incr index} {
+    set port [lindex $chain_ports $index]
+    set rank [llength [lsearch -all -exact [lrange $chain_ports 0 [expr {$index - 1}]] $port]]
+    set stitched [lindex [dict get $new_chains $port] $rank]
+    set previous_net [lindex $chain_heads $index]
+    foreach inst $stitched {
+        set pin [$inst findITerm SCD]
+        if {[$pin getNet] ne $previous_net} {
+            $pin disconnect
+            $pin connect $previous_net
+        }
+        set previous_net [[$inst findITerm Q] getNet]
+    }
+    set tail [lindex $chain_tails $index]
+    [$tail findITerm A] disconnect
+    [$tail findITerm A] connect $previous_net
+    set chain_groups [llength [lsort -unique [lmap inst $stitched {dict get $register_group [$inst getName]}]]]
+    incr scan_hops [expr {$chain_groups - 1}]
+    puts [format "scan chain %d: %d registers in %d clock groups" $index [llength $stitched] $chain_groups]
+}
+if {[tcl::mathop::+ {*}[lmap chain [concat {*}[dict values $new_chains]] {llength $chain}]] != [dict size $register_group]} {
+    error "scan chains: [dict size $register_group] registers in groups, not all chained"
+}
+
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach name [dict keys $scan_buffers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [load_count $net] > 0} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        dict unset scan_buffers $name
+        set removed 1
+    }
+}
+puts "scan chains: restitched, $scan_hops hops between clock groups"
+
+# ==========================================================================
+# Top trees and trunks
+# ==========================================================================
+
+# The memory clock pins join the top tree beside the gates. Buffers in
+# series bring each to its read-data registers further below.
+foreach table $tables {
+    set box [[$table findITerm A_CLK] getBBox]
+    dict lappend top_sinks clk [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [$table getName] A_CLK]
+}
+
+# A top tree has the same number of levels on every branch. Its last
+# nodes take up to tree_fanout sinks each, the level above them a power of
+# two of nodes, and from there up each node drives two, placed midway
+# between them, so that the long upper wires come in equal pairs as in an
+# H-tree. Its root is fed from the port by a trunk of buffers every
+# trunk_step.
+proc power_of_two {count} {
+    set parts 1
+    while {$parts < $count} {
+        set parts [expr {$parts * 2}]
+    }
+    return $parts
+}
+
+set node_count 0
+set port_nodes [dict create clk {} ring_clk {}]
+foreach port {clk ring_clk} {
+    set sinks [dict get $top_sinks $port]
+    set level 1
+    set parts [ceil_div [llength $sinks] $tree_fanout]
+    while {[llength $sinks] > 1 && ($parts > 1 || $level == 1)} {
+        set nodes {}
+        set index 0
+        foreach part [split_sinks $sinks $parts] {
+            set node [add_cell $node_cell clock_${port}_node_${level}_$index [centroid $part]]
+            drive_sinks [$node findITerm X] clock_${port}_node_net_${level}_$index $part
+            if {$level == 1} {
+                dict lappend port_nodes $port [$node getName]
+            }
+            lappend nodes [sink_of $node A]
+            incr index
+            incr node_count
+        }
+        set sinks $nodes
+        if {$level == 1} {
+            set parts [power_of_two [ceil_div [llength $sinks] $tree_fanout]]
+        } else {
+            set parts [expr {[llength $sinks] / 2}]
+        }
+        incr level
+    }
+    set levels $level
+    set fanout [llength $sinks]
+    set root_location [centroid $sinks]
+    set root [add_cell $node_cell clock_${port}_root $root_location]
+    drive_sinks [$root findITerm X] clock_${port}_root_net $sinks
+
+    set port_net [[$block findBTerm $port] getNet]
+    set pin_box [[$block findBTerm $port] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign $root_location root_x root_y
+    set length [expr {abs($root_x - $x) + abs($root_y - $y)}]
+    set steps [expr {max(1, [ceil_div $length $trunk_step])}]
+    set sink [sink_of $root A]
+    for {set step $steps} {$step > 0} {incr step -1} {
+        set along [expr {double($step - 1) / $steps * $length}]
+        set dy [expr {min($along, abs($root_y - $y))}]
+        set dx [expr {$along - $dy}]
+        set location [list [expr {int($x + ($root_x > $x ? $dx : -$dx))}] [expr {int($y + ($root_y > $y ? $dy : -$dy))}]]
+        set trunk [add_cell $trunk_cell clock_${port}_trunk_$step $location]
+        drive_sinks [$trunk findITerm X] clock_${port}_trunk_net_$step [list $sink]
+        set sink [sink_of $trunk A]
+    }
+    set pin [[$block findInst [lindex $sink 2]] findITerm A]
+    $pin connect $port_net
+    puts "clock tree $port: $levels levels, fanout $fanout, trunk of $steps buffers"
+}
+
+# ==========================================================================
+# Legalization
+# ==========================================================================
+
+# The tree's cells are locked while the timing repairs are legalized.
+proc tree_cells {net} {
+    set found {}
+    foreach cell [lindex [clock_loads $net] 0] {
+        lappend found $cell
+        set found [concat $found [tree_cells [[clock_output $cell] getNet]]]
+    }
+    return $found
+}
+
+proc lock_tree {status} {
+    foreach port {clk ring_clk} {
+        foreach cell [tree_cells [[[ord::get_db_block] findBTerm $port] getNet]] {
+            $cell setPlacementStatus $status
+        }
+    }
+}
+
+proc report_clock_spread {label {parasitics -placement}} {
+    estimate_parasitics $parasitics
+    set arrivals {}
+    foreach cell [all_registers -clock clk -cells] {
+        set flop [sta::sta_to_db_inst $cell]
+        if {[is_flop $flop]} {
+            lappend arrivals [pin_arrival [$flop getName]/CLK]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock spread %s: %d clk registers from %.3f to %.3f ns, %.3f ns" $label \
+        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+detailed_placement
+
+# A clock gate has the kit's smallest drive, so its delay follows the wire
+# to its driver, which legalizing left up to 40 um long (run r19). Each
+# driver is put back beside its gate and legalized again with the gates
+# and leaves held.
+proc gate_of_driver {driver} {
+    return [[driver_of [[$driver findITerm A] getNet]] getInst]
+}
+
+set held {}
+foreach name [concat {*}[dict values $port_drivers]] {
+    set driver [$block findInst $name]
+    set gate [gate_of_driver $driver]
+    set box [$gate getBBox]
+    $driver setLocation [$box xMax] [$box yMin]
+    foreach cell [concat [list $gate] [lindex [clock_loads [[$driver findITerm X] getNet]] 0]] {
+        if {[$cell getPlacementStatus] eq "PLACED"} {
+            $cell setPlacementStatus LOCKED
+            lappend held $cell
+        }
+    }
+}
+detailed_placement
+foreach cell $held {
+    $cell setPlacementStatus PLACED
+}
+report_clock_spread built
+
+# ==========================================================================
+# Trim
+# ==========================================================================
+
+# The branches have the same cells but not the same loads. The top tree's
+# last nodes, then the drivers, then the leaves are trimmed in passes:
+# each cell whose registers' mean arrival lies more than trim_window from
+# the median of its port's registers takes the next drive up or down, as
+# long as the slew at the pins it drives stays within its bound. The trim
+# reads the global route's parasitics, since the placement estimate put
+# the branches in another order. They are estimated again after every
+# pass, because a resized cell's net loses its parasitics.
+set trim_window       [setting FLOW_CTS_TRIM_WINDOW 0.015]
+set trim_ladders [dict create \
+    node   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    driver {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    leaf   {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+set trim_slew_limits [dict create node 0.25 driver 0.25 leaf [setting FLOW_CLOCK_SLEW_LIMIT 0.20]]
+
+proc registers_below {inst} {
+    lassign [clock_loads [[clock_output $inst] getNet]] cells flops
+    foreach cell $cells {
+        set flops [concat $flops [registers_below $cell]]
+    }
+    return $flops
+}
+
+proc output_slew {inst} {
+    set slew 0.0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
+
+proc port_target {port} {
+    set arrivals {}
+    foreach name [dict get $::port_drivers $port] {
+        foreach flop [registers_below [$::block findInst $name]] {
+            lappend arrivals [pin_arrival [$flop getName]/CLK]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# One pass over a kind of cell: returns the number resized. A smaller
+# drive is not always slower: a leaf with one or two registers is as fast
+# on any buffer, and a smaller driver speeds up the gate in front of it.
+# Each cell therefore tries one other cell a pass, the nearest in the
+# expected direction first, and a cell that leaves its registers further
+# from the median, or a pin over the slew bound, is taken back and not
+# tried again.
+proc trim_pass {kind names} {
+    set ladder [dict get $::trim_ladders $kind]
+    set limit [dict get $::trim_slew_limits $kind]
+    set top [expr {[llength $ladder] - 1}]
+    set moves {}
+    foreach port {clk ring_clk} {
+        set target [port_target $port]
+        foreach name [dict get $names $port] {
+            set inst [$::block findInst $name]
+            set step [lsearch $ladder [[$inst getMaster] getName]]
+            set error [expr {[mean_arrival [registers_below $inst]] - $target}]
+            set larger {}
+            for {set other [expr {$step + 1}]} {$other <= $top} {incr other} {
+                lappend larger $other
+            }
+            set smaller {}
+            for {set other [expr {$step - 1}]} {$other >= 0} {incr other -1} {
+                lappend smaller $other
+            }
+            if {[output_slew $inst] > $limit} {
+                set candidates $larger
+            } elseif {$error > $::trim_window} {
+                set candidates [concat $larger $smaller]
+            } elseif {$error < -$::trim_window} {
+                set candidates [concat $smaller $larger]
+            } else {
+                continue
+            }
+            foreach new $candidates {
+                if {$new >= 0 && $new <= $top && ![dict exists $::trim_tried $name,$new]} {
+                    lappend moves [list $inst $step $new $target $error]
+                    break
+                }
+            }
+        }
+    }
+    foreach move $moves {
+        lassign $move inst step new
+        $inst swapMaster [$::db findMaster [lindex $ladder $new]]
+    }
+    estimate_parasitics -global_routing
+
+    set undone 0
+    foreach move $moves {
+        lassign $move inst step new target error
+        set new_error [expr {[mean_arrival [registers_below $inst]] - $target}]
+        if {[output_slew $inst] > $limit || abs($new_error) >= abs($error)} {
+            $inst swapMaster [$::db findMaster [lindex $ladder $step]]
+            dict set ::trim_tried [$inst getName],$new 1
+            incr undone
+        } else {
+            dict set ::trim_tried [$inst getName],$step 1
+        }
+    }
+    if {$undone} {
+        estimate_parasitics -global_routing
+    }
+    return [expr {[llength $moves] - $undone}]
+}
+
+set port_leaves [dict create clk {} ring_clk {}]
+foreach port {clk ring_clk} {
+    foreach name [dict get $port_drivers $port] {
+        foreach cell [lindex [clock_loads [[[$block findInst $name] findITerm X] getNet]] 0] {
+            dict lappend port_leaves $port [$cell getName]
+        }
+    }
+}
+set trim_cells [dict create node $port_nodes driver $port_drivers leaf $port_leaves]
+
+pin_access
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+report_clock_spread "built, global route" -global_routing
+foreach kind [setting FLOW_CTS_TRIM_ORDER {leaf driver leaf}] {
+    set trim_tried [dict create]
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set moved [trim_pass $kind [dict get $trim_cells $kind]]
+        puts "clock trim: $kind pass $pass, $moved cells resized"
+        if {!$moved} break
+    }
+}
+report_clock_spread "trimmed, global route" -global_routing
+detailed_placement
+report_clock_spread trimmed
+
+# ==========================================================================
+# Table memory clocks ahead of their registers
+# ==========================================================================
 
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -177,303 +847,10 @@ foreach table $tables {
     dict set table_gates $name $gates
 }
 
-# The tree builder leaves the three gates of one memory up to 0.3 ns
-# apart. They and A_CLK are put on one net, the first gate's or the first
-# one up the tree with room for them under the fanout limit.
-foreach table $tables {
-    set gates [dict get $table_gates [$table getName]]
-    set net [[[lindex $gates 0] findITerm CLK] getNet]
-    while {1} {
-        set added 1
-        foreach gate [lrange $gates 1 end] {
-            if {[[$gate findITerm CLK] getNet] ne $net} {
-                incr added
-            }
-        }
-        if {[load_count $net] + $added <= 8} break
-        set driver [[driver_of $net] getInst]
-        if {![is_buffer $driver]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    foreach gate $gates {
-        set pin [$gate findITerm CLK]
-        if {[$pin getNet] ne $net} {
-            $pin disconnect
-            $pin connect $net
-        }
-    }
-    [$table findITerm A_CLK] connect $net
-}
-
-# ==========================================================================
-# Clock balance
-# ==========================================================================
-
-# The tree builder puts the clock gates on one tree and the ungated
-# registers on another, and balances the gated sub-trees coarsely: run
-# r13's trees spread the clk registers over 0.52 ns at the slow corner,
-# the ungated ones earliest. Each early sub-tree is delayed at its top by
-# buffers in series, in front of the highest cell whose whole sub-tree
-# can take the delay without passing the latest register.
-proc is_clock_gate {inst} {
-    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
-}
-
-proc clock_input {inst} {
-    if {[is_clock_gate $inst]} {
-        return [$inst findITerm CLK]
-    }
-    return [$inst findITerm A]
-}
-
-proc clock_output {inst} {
-    if {[is_clock_gate $inst]} {
-        return [$inst findITerm GCLK]
-    }
-    return [$inst findITerm X]
-}
-
-# Tree cells and registers on a clock net. Memories are left out, as are
-# the tree builder's dummy loads (inverters with no output net) and the
-# antenna diodes of later stages.
-proc clock_loads {net} {
-    set cells {}
-    set flops {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match sg13g2_antenna* [$master getName]]} continue
-        if {[is_flop $inst]} {
-            lappend flops $inst
-            continue
-        }
-        set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-        if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] eq "NULL"} continue
-        if {[is_buffer $inst] || [is_clock_gate $inst]} {
-            lappend cells $inst
-        } else {
-            error "clock balance: [$inst getName] ([$master getName]) on clock net [$net getName]"
-        }
-    }
-    return [list $cells $flops]
-}
-
-# Arrival span of the registers below a tree cell: lowest, highest, sum, count
-proc register_span {inst} {
-    if {[dict exists $::spans $inst]} {
-        return [dict get $::spans $inst]
-    }
-    lassign [clock_loads [[clock_output $inst] getNet]] cells flops
-    set low 1e9
-    set high -1e9
-    set sum 0.0
-    set count 0
-    foreach flop $flops {
-        set arrival [pin_arrival [$flop getName]/CLK]
-        set low [expr {min($low, $arrival)}]
-        set high [expr {max($high, $arrival)}]
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    foreach cell $cells {
-        lassign [register_span $cell] cell_low cell_high cell_sum cell_count
-        if {$cell_count == 0} continue
-        set low [expr {min($low, $cell_low)}]
-        set high [expr {max($high, $cell_high)}]
-        set sum [expr {$sum + $cell_sum}]
-        incr count $cell_count
-    }
-    set span [list $low $high $sum $count]
-    dict set ::spans $inst $span
-    return $span
-}
-
-# One buffer a pass in front of the highest cells whose sub-tree is early
-# as a whole and stays below the latest register with the buffer's delay
-proc plan_delays {inst} {
-    lassign [register_span $inst] low high sum count
-    if {$count == 0 || $low >= $::balance_target - $::balance_window} {
-        return
-    }
-    set mean [expr {$sum / $count}]
-    if {$mean + $::balance_step / 2 <= $::balance_target && $high + $::balance_step_high <= $::balance_target + $::balance_window} {
-        lappend ::delays [list [clock_input $inst]]
-        return
-    }
-    lassign [clock_loads [[clock_output $inst] getNet]] cells flops
-    foreach cell $cells {
-        plan_delays $cell
-    }
-
-    # Registers beside the sub-trees on a net share one buffer.
-    set early {}
-    foreach flop $flops {
-        set arrival [pin_arrival [$flop getName]/CLK]
-        if {$arrival + $::balance_step / 2 <= $::balance_target && $arrival + $::balance_step_high <= $::balance_target + $::balance_window} {
-            lappend early [$flop findITerm CLK]
-        }
-    }
-    if {[llength $early]} {
-        lappend ::delays $early
-    }
-}
-
-# The leaves take sg13g2_buf_4, but a few of them cluster flops that lie
-# far apart: one drove 5 segment-word flops across 673 um and gave 221 ps
-# of slew at the typical corner, over sign-off's 150 ps (run r15). A tree
-# buffer whose slowest load reads more than 0.20 ns at the slow corner
-# takes sg13g2_buf_8, before the balance below.
-proc load_slew {inst} {
-    set slew 0.0
-    foreach iterm [[[clock_output $inst] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
-    }
-    return $slew
-}
-
-proc strengthen_tree {net} {
-    foreach cell [lindex [clock_loads $net] 0] {
-        if {[is_buffer $cell] && [[$cell getMaster] getName] ne "sg13g2_buf_8" && [load_slew $cell] > $::clock_slew_limit} {
-            $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-            incr ::strengthened
-        }
-        strengthen_tree [[clock_output $cell] getNet]
-    }
-}
-
-set clock_slew_limit [setting FLOW_CLOCK_SLEW_LIMIT 0.20]
-set strengthened 0
-estimate_parasitics -placement
-foreach port {clk ring_clk} {
-    strengthen_tree [[$block findBTerm $port] getNet]
-}
-puts "clock slew: $strengthened tree buffers made sg13g2_buf_8"
-
-# The step is the median delay of the buffers inserted so far, and a
-# sub-tree is delayed only where the step's 90th percentile keeps it under
-# the latest register. A buffer in front of a tree cell drives one pin,
-# and one in front of a leaf's flops drives up to 8 of them, which may lie
-# as far apart as the leaf's, so it takes the largest drive.
-set clock_root [[$block findBTerm clk] getNet]
-set balance_window    [setting FLOW_CLOCK_BALANCE_WINDOW 0.065]
-set balance_step      0.08
-set balance_step_high 0.15
-set balance_target ""
-set balance_buffers 0
-set buffer_delays {}
-
-proc balance_clock {} {
-    set pass_buffers {}
-    for {set pass 1} {$pass <= 20} {incr pass} {
-        estimate_parasitics -placement
-        set ::spans [dict create]
-        set low 1e9
-        set high -1e9
-        foreach cell [lindex [clock_loads $::clock_root] 0] {
-            lassign [register_span $cell] cell_low cell_high
-            set low [expr {min($low, $cell_low)}]
-            set high [expr {max($high, $cell_high)}]
-        }
-        if {$::balance_target eq ""} {
-            set ::balance_target [expr {$high - $::balance_window}]
-        }
-        foreach name $pass_buffers {
-            lappend ::buffer_delays [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
-        }
-        if {[llength $::buffer_delays]} {
-            set sorted [lsort -real $::buffer_delays]
-            set ::balance_step [lindex $sorted [expr {[llength $sorted] / 2}]]
-            set ::balance_step_high [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
-        }
-        puts [format "clock balance: pass %d, clk registers from %.3f to %.3f ns, target %.3f ns, step %.3f ns" \
-            $pass $low $high $::balance_target $::balance_step]
-
-        set ::delays {}
-        foreach cell [lindex [clock_loads $::clock_root] 0] {
-            plan_delays $cell
-        }
-        if {![llength $::delays]} break
-        set pass_buffers {}
-        foreach iterms $::delays {
-            set inst [[lindex $iterms 0] getInst]
-            set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
-                [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
-            set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            set cell [expr {[llength $pins] > 1 || [is_flop $inst] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-            insert_buffer -buffer_cell $cell -load_pins $pins \
-                -buffer_name clock_delay_$::balance_buffers -net_name clock_delay_net_$::balance_buffers \
-                -location $location
-            lappend pass_buffers [[[driver_of [[lindex $iterms 0] getNet]] getInst] getName]
-            incr ::balance_buffers
-        }
-        puts "clock balance: pass $pass, [llength $::delays] sub-trees delayed, $::balance_buffers buffers in all"
-    }
-}
-
-# The builder's cells stay where they are while the new buffers are
-# legalized. Legalizing still moves the new buffers and their neighbours,
-# and with them the arrivals, so each round is followed by another.
-proc tree_cells {net} {
-    set found {}
-    foreach cell [lindex [clock_loads $net] 0] {
-        lappend found $cell
-        set found [concat $found [tree_cells [[clock_output $cell] getNet]]]
-    }
-    return $found
-}
-
-proc lock_tree {status} {
-    foreach port {clk ring_clk} {
-        foreach cell [tree_cells [[[ord::get_db_block] findBTerm $port] getNet]] {
-            $cell setPlacementStatus $status
-        }
-    }
-}
-
-detailed_placement
-lock_tree LOCKED
-balance_clock
-detailed_placement
-balance_clock
-detailed_placement
-
-proc report_clock_spread {label} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach cell [all_registers -clock clk -cells] {
-        set flop [sta::sta_to_db_inst $cell]
-        if {[is_flop $flop]} {
-            lappend arrivals [pin_arrival [$flop getName]/CLK]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    puts [format "clock spread %s: %d clk registers from %.3f to %.3f ns, %.3f ns" $label \
-        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
-        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-}
-report_clock_spread balanced
-
-# Registers still outside the window, with the cell that clocks them
-foreach cell [all_registers -clock clk -cells] {
-    set flop [sta::sta_to_db_inst $cell]
-    if {![is_flop $flop]} continue
-    set arrival [pin_arrival [$flop getName]/CLK]
-    if {abs($arrival - $balance_target) > $balance_window} {
-        set driver [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-        puts [format "clock balance: %-60s %.3f ns, under %s %s" [$flop getName] $arrival [$driver getName] [register_span $driver]]
-    }
-}
-
-# ==========================================================================
-# Table memory clocks ahead of their registers
-# ==========================================================================
-
-# A_CLK hangs on the net of the read-data gates, ahead of the gates and
-# the sub-trees below them. Buffers in series bring it to within the set
-# lead of the read-data registers, placed outside the halo on the pin side.
+# Each A_CLK is a sink of the top tree's last level, ahead of the gates,
+# drivers and leaves of its read-data registers. Buffers in series bring it
+# to within the set lead of those registers, placed outside the halo on
+# the pin side.
 set table_lead [setting FLOW_TABLE_CLOCK_LEAD 0.30]
 set table_buffer_cell sg13g2_buf_2
 
@@ -510,12 +887,8 @@ foreach table $tables {
 }
 close $table_record
 
-# A last round after the memory clocks' buffers are legalized. The trees'
-# cells stay where they are until the repairs below are legalized.
 detailed_placement
 lock_tree LOCKED
-balance_clock
-detailed_placement
 report_clock_spread "with memory clocks"
 
 # ==========================================================================

@@ -7,18 +7,31 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] detail_route.tcl]
 
 set ::clock_tree_built 1
-load_stage 6_route
-set_propagated_clock [all_clocks]
+read_views
+read_db $flow_dir/6_route.odb
 set block [ord::get_db_block]
-
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 # The routed wires' parasitics, extracted by flow/extract.tcl in a session
 # of their own and scaled for each corner as sign-off scales them. Nets
-# that the repair adds or changes fall back to the placement estimate.
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_route_$corner.spef
+# that the repair adds or changes have no wire (EST-0027) until the
+# repaired database is extracted again below.
+proc read_stage_parasitics {stage} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_dir/${stage}_$corner.spef
+    }
 }
+
+# The parasitics are read ahead of the constraints, because every port
+# delay counts from the register that at_mean_arrival finds nearest the
+# mean clock arrival. Chosen without wires, that register sat 18 ps (slow)
+# and 7 ps (fast) late on the extracted tree in run r19, and each port
+# path read that much more hold slack than sign-off.
+read_stage_parasitics 6_route
+read_constraints
+set_layers
+set_propagated_clock [all_clocks]
+
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 report_stage 6_eco_before
 
@@ -44,16 +57,19 @@ proc net_key {net} {
     return [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_key $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set nets_before [$net getName] [net_key $net]
+proc take_snapshot {} {
+    set ::cells_before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::cells_before [$inst getName] [cell_key $inst]
+    }
+    set ::nets_before [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set ::nets_before [$net getName] [net_key $net]
+    }
 }
 
+take_snapshot
 global_route -start_incremental
 
 # ==========================================================================
@@ -300,70 +316,70 @@ set hold_margin  [setting FLOW_ECO_HOLD_MARGIN 0.03]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# ==========================================================================
+# Legalizing and routing the changes
+# ==========================================================================
+
 # Only cells that the repair added or resized move: the rest are locked
-# while they are legalized.
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend unchanged $inst
-        }
-    }
-}
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ==========================================================================
-# Nets to route again
-# ==========================================================================
-
-# A net is routed again when it is new, when its pins changed, or when a
-# cell on it was added, moved or resized.
-set touched_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
-        dict set touched_cells $name 1
-    }
-}
-
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
-                set touched 1
-                break
+# while they are legalized. A net is routed again when it is new, when its
+# pins changed, or when a cell on it was added, moved or resized.
+proc route_changes {stage} {
+    set block [ord::get_db_block]
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [cell_key $inst]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend unchanged $inst
             }
         }
     }
-    if {$touched} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
+
+    set touched_cells [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [cell_key $inst]} {
+            dict set touched_cells $name 1
+        }
+    }
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_key $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $touched_cells] cells added, moved or resized, $rerouted nets to route again"
+
+    global_route -end_incremental \
+        -congestion_report_file $::report_dir/${stage}_congestion.rpt \
+        -verbose
+
+    route_in_detail $stage
 }
-puts "eco: [dict size $touched_cells] cells added, moved or resized, $rerouted nets to route again"
 
-global_route -end_incremental \
-    -congestion_report_file $report_dir/6_eco_congestion.rpt \
-    -verbose
-
-# ==========================================================================
-# Detailed route
-# ==========================================================================
-
-route_in_detail 6_eco
+route_changes 6_eco
 
 # ==========================================================================
 # Repaired database
@@ -371,4 +387,50 @@ route_in_detail 6_eco
 
 global_connect
 save_stage 6_eco
+
+# ==========================================================================
+# Timing on the repaired wires
+# ==========================================================================
+
+# The reroute moves coupling onto and off nets that the repair never
+# touched. In run r19 the net from place9439 to A_DIN[9] of table 3 lost
+# 25 fF of coupling when a resized buffer's net beside it was routed
+# again, and sign-off read that hold at 0.002 ns where this session had
+# read 0.039 ns. The saved database is therefore extracted again in a
+# session of its own, and hold under its margin, or setup under the floor,
+# on those wires gets another round of repair.
+proc extract_stage {stage} {
+    set ::env(FLOW_EXTRACT_STAGE) $stage
+    exec openroad -exit -no_init [file join $::project_root flow extract.tcl] \
+        >& $::flow_dir/${stage}_extract.log
+}
+
+set repair_rounds [setting FLOW_ECO_REPAIR_ROUNDS 2]
+set setup_floor   [setting FLOW_ECO_SETUP_FLOOR 0.02]
+for {set round 1} {1} {incr round} {
+    extract_stage 6_eco
+    read_stage_parasitics 6_eco
+    set hold_slack [worst_slack -min]
+    set setup_slack [worst_slack -max]
+    puts [format "eco: setup %.3f ns, hold %.3f ns on the extracted wires after round %d" $setup_slack $hold_slack $round]
+    if {$hold_slack >= $hold_margin && $setup_slack >= $setup_floor} break
+    if {$round > $repair_rounds} {
+        puts "eco: timing still under its margins after $repair_rounds more rounds"
+        break
+    }
+
+    take_snapshot
+    global_route -start_incremental
+    if {$setup_slack < $setup_floor} {
+        repair_timing -setup -setup_margin $setup_margin -verbose
+    }
+    if {$hold_slack < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
+    route_changes 6_eco_$round
+    global_connect
+    save_stage 6_eco
+}
+
 write_def $flow_dir/6_eco.def
+report_stage 6_eco

@@ -89,7 +89,7 @@ proc clock_origin {iterm} {
                 set gate [string map {\\ ""} [$inst getName]]
             }
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[master_matches $master {sg13g2_buf_* sg13g2_inv_*}]} {
+        } elseif {[master_matches $master {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}]} {
             set net [[$inst findITerm A] getNet]
         } else {
             break
@@ -475,8 +475,11 @@ proc cell_origin {name master netlist} {
     if {[regexp $::hold_pattern $name] && [master_matches $master $::hold_masters]} {
         return hold
     }
-    if {[regexp {^clkbuf_} $name]} {
+    if {[regexp {^(clkbuf_|clock_)} $name]} {
         return clock
+    }
+    if {[regexp {_clone[0-9]+$} $name] && [string match sg13g2_*lgcp* $master]} {
+        return gate_clone
     }
     if {[regexp {(^|/)delaybuf_[0-9]+_} $name]} {
         return delay
@@ -897,12 +900,13 @@ foreach corner $corners {
 # 3 Area by stage
 # ==========================================================================
 
-set origins_order {netlist port repair clock delay load memory_clock hold antenna other}
+set origins_order {netlist port repair clock gate_clone delay load memory_clock hold antenna other}
 array set origin_title {
     netlist      "netlist cells"
     port         "port buffers"
     repair       "repair buffers"
     clock        "clock buffers"
+    gate_clone   "clock gate clones"
     delay        "clock delay cells"
     load         "clock dummy loads"
     memory_clock "memory clock cells"

@@ -1,0 +1,164 @@
+.. ==========================================================================
+.. r19_clock_distribution.rst
+.. Clock trees planned for power and depth, release 1.1
+.. ==========================================================================
+
+=============================================================
+Run r19: Clock Trees Planned for Power and Depth, Release 1.1
+=============================================================
+
+1 Where the clock went in release 1.0.1
+=======================================
+
+``scripts/clock_tree_report.tcl`` (new, run by ``make closure-report``)
+measured the routed base of release 1.0.1 with sign-off's own outputs:
+the power of every clock cell from sign-off's power table on the bench's
+workload activity at the typical corner, each clock net's switching power
+split by the capacitance of its wire and of its load pins, and the
+insertion delay at the slow corner on sign-off's slow parasitics without
+derates. The parts add up to sign-off's clock power to within 0.01%. The
+excerpt is ``runs/r19_clock_before.txt`` and the picture of the clock
+nets ``runs/r19_clock_before.png``.
+
+The clock power of the base is split as follows.
+
+=========================  ======  ========  =====
+Part                       Cells   mW        Share
+=========================  ======  ========  =====
+Tree buffers               2,234   1.850     47%
+Balance buffers            336     0.203     5%
+Memory clock buffers       38      0.088     2%
+Clock gates                93      0.174     4%
+Clock wire (35.4 pF)       --      0.921     24%
+Register clock pins        --      0.227     6%
+Tree cell inputs           --      0.432     11%
+Total (sign-off)           --      3.899     100%
+=========================  ======  ========  =====
+
+The gated clk registers saw 2,029 ps from the port to their gate, 178 ps
+in the gate and 871 ps from the gate to the register, 3,079 ps in all at
+the slow corner, and the ungated ones 3,187 ps. Between port and register
+lay 11 to 20 buffers. The trees held 234 mm of routed wire, 202 mm of it
+below the gates (41 um a gated register, 58 um an ungated one), and the
+builder's H-trees put 15 buffers under every gate of 32 registers and 65
+under one of 114. The two segment-word gates each drove registers up to
+713 um from their leaf buffer. The clk registers spread over 340 ps.
+
+2 Plan
+======
+
+The plan follows from three findings of section 1. Three quarters of the
+clock power is in the tree buffers, their inputs and the wire, all of
+which scale with the number of branch points and not with the registers.
+Two thirds of the insertion delay lies above the gates, in a tree that
+the builder drew across the whole die for each gate. The balance buffers
+were needed only because gated and ungated branches had different depths
+and loads.
+
+- Depth. Every register has the same cells on its path: a trunk from the
+  port, a top tree, the clock gate, a driver beside the gate, a leaf
+  buffer and the register. The ungated registers get a buffer in place of
+  a gate. Equal depth makes the branches track each other over corners,
+  so the structure balances them and no balance buffers are needed.
+- Leaves. Registers are cut into clusters of at most 8, the kit's fanout
+  limit, by halving along the wider side of their box, and a cluster
+  wider than 300 um (width plus height) is cut again, so that no leaf
+  buffer drives the 713 um of section 1. Each leaf buffer sits at the
+  centroid of its cluster. The slew at the register pins, 150 ps at the
+  typical corner, is held by the trim below at 0.20 ns at the slow one.
+- Gates. A driver takes at most 8 leaves, so a gate with more than 8
+  leaves, or with leaves more than 400 um apart, is cloned by region, the
+  clones named after the gate with ``_cloneN``. Each gate and its driver
+  sit at the centroid of their registers. The equivalence check proves
+  clock gates as enables and takes cloned gates as they are.
+- Top tree. The gates and the memory clock pins are the sinks of a top
+  tree whose last nodes drive up to 8 sinks each. The level above them
+  has a power of two of nodes, and from there each node drives two,
+  placed midway between them, so that the long upper wires come in equal
+  pairs as in an H-tree. The root sits at the centroid of the sinks and a
+  trunk of ``sg13g2_buf_16`` every 450 um joins it to the ``clk`` pin on
+  the south edge. Nodes, drivers and trunk take ``sg13g2_buf_16``, leaves
+  ``sg13g2_buf_4`` before the trim.
+- Memory clocks. Each ``A_CLK`` is a sink of the top tree's last level,
+  one gate, one driver and one leaf ahead of its read-data registers, and
+  ``sg13g2_buf_2`` in series bring it within 0.30 ns of them, as before.
+- Trim. The branches have the same cells but not the same loads. At the
+  tree stage each leaf, then each driver, then each leaf again takes the
+  cell that brings its registers' mean arrival nearest the median, on the
+  global route's parasitics. The repair stage trims the leaves again on
+  the extracted wires, where a resized cell keeps its parasitics and the
+  result is exact, and then moves the registers at either end of the
+  spread in by their leaf, driver, ungated buffer or top-tree node.
+- Scan. The clones split a gate's registers, so the chains are stitched
+  again at the tree stage with each group's registers together and cut
+  into chains of equal length, a synchronizer's two stages never apart.
+- Layers. Restricting the clock nets to Metal3 to Metal5 at the global
+  route was weighed and left out: it moved the mean arrival by +9 ps and
+  the spread by -2 ps.
+
+3 Trials at the tree stage
+==========================
+
+Each variant was built on release 1.0.1's placement and judged at the
+slow corner on the placement estimate and at the global route. The
+variants are listed in the following table.
+
+========================================================  =======  ===========  ===========
+Variant                                                   Leaves   Spread,      Spread,
+                                                                   placement    global route
+========================================================  =======  ===========  ===========
+Clusters of 8, groups of 64, top tree of 3 levels         703      331 ps       --
+Clusters no wider than 80 um                              1,562    --           --
+H-tree upper levels, clusters to 300 um, groups to 400    722      250 ps       211 ps
+Trim on the placement estimate, every level               722      420 ps       --
+Trim on the global route: leaves                          722      --           183 ps
+Trim on the global route: drivers, leaves                 722      --           192 ps
+Trim on the global route: nodes, leaves                   722      --           203 ps
+Trim on the global route: leaves, drivers, leaves         722      --           169 ps
+The same, with a delay cell and both directions           722      --           141 ps
+Last nodes and drivers on ``sg13g2_buf_8``                722      --           284 ps
+========================================================  =======  ===========  ===========
+
+The first builds left the gates' inputs up to 110 ps apart: the root of a
+five-way top tree sat next to one of its children and 600 um from the
+others. Pairs at
+midpoints removed that. Clusters no wider than 80 um needed 1,562 leaves,
+over the aim of 1,000 buffers in all. A trim on the placement estimate
+put the branches in another order than the global route did, and
+overshot. A buffer is not always slower on a smaller drive: a leaf with
+one or two registers is about as fast on any buffer (100 to 126 ps at
+the slow corner), and a
+smaller driver speeds up the gate in front of it, so the trim tries both
+directions, and ``sg13g2_dlygate4sd1_1`` serves a light leaf that must be
+slowed. Smaller last nodes and drivers, meant to save power where section 1 found
+it, widened the spread to 284 ps and were taken out.
+
+4 The repair stage against sign-off
+===================================
+
+The repair stage read up to 37 ps more hold slack than sign-off on the
+same paths of release 1.0.1 (the memory data inputs of table 3), and 111
+ps more at the slow corner. Extraction, derates, uncertainty and clock
+latency with two corners loaded were ruled out: the flow's scaled SPEF
+and sign-off's agree to 1 aF a net, and register-to-register arrivals to
+0.05 ps. There were two causes.
+
+- The stage judged hold on the routed wires, rerouted 75 nets and never
+  timed again. A rerouted neighbour took 25 fF of coupling off the net
+  into ``A_DIN[9]`` of table 3, and sign-off read that hold at 0.002 ns
+  where the stage had read 0.039 ns. The stage now extracts its own
+  result in a session of its own, reads it back, and repairs hold again
+  below 0.03 ns, up to two more rounds.
+- The constraints were read before the parasitics, so ``at_mean_arrival``
+  chose the port budgets' reference register on a tree without wires; it
+  sat 18 ps late (slow) and 7 ps late (fast) once extracted, and every
+  port path read that much more hold slack. The stage now reads the
+  parasitics first.
+
+Rerun from release 1.0.1's routed database, the stage then read within
+1.0 ps of sign-off's timing scripts, run on its result, on their 100
+worst endpoints at both corners, and their hold rose from +0.002 to
++0.035 ns. The tree and global-route
+stages still read the constraints before any parasitics (the first on
+the placement estimate), which puts their port paths up to 18 ps off;
+they repair with margins and were left as they are.
