@@ -239,3 +239,45 @@ following table with the run that showed each.
        fixed environment, on a fixed 8 threads.
      - run r18; ``scripts/compare_stages`` on two clean checkouts in
        different folders
+   * - L7
+     - The tree builder's H-trees put a buffer at every branch point:
+       2,570 tree and balance buffers took 3.90 mW of 9.48 mW, a register's
+       clock arrived 3.08 ns after the edge at the slow corner, and one
+       leaf buffer drove a register 713 um away.
+     - moderate
+     - The flow builds its own trees of equal depth: leaves of at most 8
+       registers, gates cloned by region with a driver beside each, an
+       ungated group's buffer in place of a gate, an H-tree-like top tree
+       and a trunk. 941 buffers, 2.77 mW and 1.78 ns in the base.
+     - run r19; ``scripts/clock_tree_report.tcl``, sign-off's clocks and
+       power checks
+   * - L8
+     - The repair stage read up to 37 ps more hold slack than sign-off: it
+       never timed its own rerouted result, and it chose the port budgets'
+       reference register before reading any parasitics.
+     - moderate
+     - The stage reads its parasitics first, extracts its result again and
+       repairs hold and setup on it for up to two more rounds; its last
+       reading and sign-off's agree within 1 ps.
+     - run r19; the repair stage's log against sign-off's hold slack
+   * - L9
+     - Cloned gates split a gate's registers by region, so their registers
+       alternated along the scan chains (646 hops across groups).
+     - minor
+     - The tree stage stitches the chains again with each group's
+       registers together, in chains of equal length (163 hops).
+     - run r19; ``scripts/scan_shift_sim``, ``scripts/closure_report.tcl``
+   * - L10
+     - A clock gate's driver was legalized 40 um from the gate, whose
+       delay then read 265 ps against about 200 ps elsewhere.
+     - minor
+     - Drivers are put back beside their gates and legalized again with
+       the gates and leaves held.
+     - run r19; ``scripts/clock_tree_report.tcl``
+   * - L11
+     - The clk registers spread over 220 ps (base) and 216 ps (final), and
+       the clock trees take 2.77 and 2.96 mW, against aims of 150 ps and
+       2.6 and 2.9 mW.
+     - minor
+     - Open: three attempts each are recorded, with what limits them.
+     - run r19, section 7

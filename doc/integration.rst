@@ -77,27 +77,27 @@ nothing of its own over the block below TopMetal2.
 ========
 
 ``clk`` runs at 8.3167 ns (120.24 MHz) and ``ring_clk`` at 50 ns or slower,
-never faster than ``clk``. The clock trees' insertion delays, from the clock pin to the register
-clock pins, are listed in the following table, from
-``scripts/clock_report.tcl`` on the extracted routed database of the
-base revision (run r15). The mean is
-over all registers of the clock, and the last two columns give the
-earliest and latest of the registers at the ports.
+never faster than ``clk``. The clock trees' insertion delays, from the
+clock pin to the register clock pins, are listed in the following table,
+from ``scripts/clock_report.tcl`` on the extracted routed database of the
+base revision (run r19, release 1.1). The mean is over all registers of
+the clock, and the last two columns give the earliest and latest of the
+registers at the ports.
 
 ============  =========  =========  ==========  ===============  ===============
 Clock         Corner     Registers  Mean (ns)   Port min (ns)    Port max (ns)
 ============  =========  =========  ==========  ===============  ===============
-``clk``       slow       4,984      2.990       2.857            3.132
-``clk``       typical    4,984      1.900       1.824            1.977
-``clk``       fast       4,984      1.289       1.233            1.324
-``ring_clk``  slow       300        1.256       1.252            1.285
-``ring_clk``  typical    300        0.791       0.790            0.808
-``ring_clk``  fast       300        0.536       0.535            0.550
+``clk``       slow       4,984      1.728       1.643            1.817
+``clk``       typical    4,984      1.138       1.078            1.208
+``clk``       fast       4,984      0.797       0.752            0.854
+``ring_clk``  slow       300        0.923       0.893            0.955
+``ring_clk``  typical    300        0.595       0.576            0.616
+``ring_clk``  fast       300        0.406       0.392            0.420
 ============  =========  =========  ==========  ===============  ===============
 
-In the final revision (run r16) the ``clk`` mean is 3.160, 2.024 and
-1.386 ns at the slow, typical and fast corners, with its 5,777 registers,
-and the ``ring_clk`` mean 1.190, 0.750 and 0.508 ns.
+In the final revision (run r19) the ``clk`` mean is 1.716, 1.130 and
+0.790 ns at the slow, typical and fast corners, with its 5,777 registers,
+and the ``ring_clk`` mean 0.907, 0.582 and 0.397 ns.
 
 The port budgets of the specification count from the mean register clock
 arrival of each clock: an input must be stable from that arrival for its
@@ -156,9 +156,10 @@ clock, and none ends on a synchronizer's first stage.
 8 Supplies and power
 ====================
 
-The power of the workload run is 9.86 mW, of which the clock trees take
-4.25 mW and the memories 2.01 mW (run r11, sign-off's power check on the
-bench's activity). Both supplies enter on the TopMetal2 straps of section
+The power of the workload run is 8.33 mW in the base revision, of which
+the clock trees take 2.77 mW and the memories 2.01 mW, and 9.13 mW in the
+final revision, with 2.96 mW in the clock trees (run r19, sign-off's power
+check on the bench's activity). Both supplies enter on the TopMetal2 straps of section
 3, whose positions are listed in the following table. The y values are
 the strap centres, counted from the die's lower edge.
 
@@ -178,7 +179,12 @@ Supplies held ideal at                      Run    VDD                  VSS
 ==========================================  =====  ===================  ===================
 every TopMetal2 pin shape (sign-off)        r13    0.054% (0.644 mV)    0.048% (0.571 mV)
 the west and east ends of every strap       r14    0.086% (1.04 mV)     0.090% (1.07 mV)
+every TopMetal2 pin shape (sign-off)        r19    0.051% (0.617 mV)    0.056% (0.670 mV)
+the west and east ends of every strap       r19    0.092% (1.10 mV)     0.093% (1.12 mV)
 ==========================================  =====  ===================  ===================
+
+Runs r13 and r14 measured release 1.0's base, and run r19 release 1.1's
+(``make ir-study`` on the layout of its record).
 
 The sign-off figure holds only if the chip's grid holds all 28 straps at
 their supply over their whole length, because each strap's pin shape runs
@@ -186,7 +192,7 @@ across the die and sign-off feeds every pin shape. That figure leaves out
 the straps' own resistance, about 9.9 ohm from end to end, which then
 belongs in the chip's analysis. Where the chip's grid joins both the west
 and the east end of every VDD and every VSS strap, the block drops at
-most 1.07 mV (0.090%, run r14) with the straps included. Feeding from one
+most 1.12 mV (0.093%, run r19) with the straps included. Feeding from one
 edge only, or leaving any strap unjoined, was not analysed.
 
 The specification's 3% per rail is shared between the levels, and the

@@ -33,6 +33,7 @@ r15    3             sign-off            +0.214     0          +0.007     0     
 r16    3, final      sign-off            +0.090     0          +0.025     0         0      695,170
 r17    3             sign-off, clean     +0.140     0          +0.016     0         0      626,055
 r18    3, final      sign-off, clean     +0.158     0          +0.002     0         0      626,589
+r19    3, final      sign-off, clean     +0.263     0          +0.056     0         0      608,252
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -57,4 +58,8 @@ clean rebuild, and the final revision's repeated run r16. Run r18 finds
 why a clean checkout in another folder did not repeat run r17, makes the
 flow repeat in any folder, and rebuilds both revisions for release 1.0.1;
 its row gives the base, and the final revision had setup +0.070 ns, hold
-+0.003 ns and 695,082 um2.
++0.003 ns and 695,082 um2. Run r19 replaces the tree builder by the
+project's own clock trees of equal depth, has the repair stage time its
+own routed result, and rebuilds both revisions for release 1.1; its row
+gives the base, and the final revision had setup +0.198 ns, hold +0.033
+ns and 676,651 um2.

@@ -162,3 +162,126 @@ worst endpoints at both corners, and their hold rose from +0.002 to
 stages still read the constraints before any parasitics (the first on
 the placement estimate), which puts their port paths up to 18 ps off;
 they repair with margins and were left as they are.
+
+5 Layout runs
+=============
+
+Each run below laid the base out from release 1.0.1's placement on 8
+threads, from the tree stage to GDS, and ``signoff run`` judged it. All of
+them passed every check but the record, whose figures they change. The
+runs are listed in the following table (sign-off's figures, slow corner).
+
+=====  ============================================  =======  =======  ========  ========  ======
+Run    Flow                                          Setup    Hold     Clock     Mean      Spread
+                                                     (ns)     (ns)     (mW)      arrival   (ps)
+                                                                                 (ns)
+=====  ============================================  =======  =======  ========  ========  ======
+1      Trees and global-route trim                   +0.262   +0.032   2.763     1.753     254
+2      1 and scan chains stitched by group           +0.434   +0.054   2.779     1.770     265
+3      2 with last nodes and drivers on buf_8        --       --       --        --        --
+4      2 and a trim on the extracted wires           +0.454   +0.061   2.902     1.766     253
+5      2 and drivers put back beside their gates     +0.263   +0.056   2.765     1.783     220
+=====  ============================================  =======  =======  ========  ========  ======
+
+Run 3 was stopped at the global route, where its spread read 284 ps
+(section 3). Run 4's final revision missed setup by 5 ps. Run 5 is the
+flow of this release.
+
+The trim on the extracted wires of run 4 worked in the repair stage's own
+view, from 267 to 183 ps without derates, but it resized 375 leaves, and
+legalizing them moved them and their neighbours and rerouted 534 nets, so
+sign-off read 253 ps. It also added 0.12 mW of clock power, and it was
+taken out. The largest single spread in runs 1 to 4 came from a clock
+gate, the kit's weakest drive, whose driver had been legalized 40 um away
+(265 ps through the gate against about 200 ps elsewhere). Run 5 puts each
+driver back beside its gate and legalizes the drivers again with the
+gates and leaves held.
+
+6 Release 1.1
+=============
+
+The flow of run 5 is commit ``da4c36b``. Both revisions were built from
+clean clones of it with ``make signoff`` and ``make signoff-final``, the
+base in ``/var/cache/bagan_rcm/rel11/base`` and the final revision in
+``/var/cache/bagan_rcm/rel11/final``, and ``signoff run --record`` took
+the record from those layouts. Sign-off passed every check of both
+revisions but the record, and the project's checks passed (clock report
+at three corners, scan shift through every chain of the routed netlist,
+four-state run, floorplan check, final-revision bench). The figures of the
+two releases are listed in the following table, with sign-off's
+parasitics and figures unless a row says otherwise; release 1.0.1's are
+those of run r18, and the register-to-memory skew and the hops come from
+``scripts/clock_report.tcl`` and ``scripts/closure_report.tcl`` on the
+flow's own extraction. The clock picture of the release 1.1 base is
+``runs/r19_clock_after.png``.
+
+==============================================  ==================  ==================  ==================  ==================
+Figure                                          1.0.1 base          1.1 base            1.0.1 final         1.1 final
+==============================================  ==================  ==================  ==================  ==================
+Clock power (aim 2.6 mW base, 2.9 mW final)     3.90 mW             2.77 mW             4.42 mW             2.96 mW
+Power, workload run                             9.48 mW             8.33 mW             10.59 mW            9.13 mW
+Mean clk arrival, slow (aim 2.0 ns)             3.08 ns             1.78 ns             3.23 ns             1.77 ns
+clk spread, slow (aim 150 ps)                   340 ps              220 ps              423 ps              216 ps
+Tree and balance buffers (aim 1,000 base)       2,570               941                 2,735               1,055
+Clock gates, clones included                    93                  158                 95                  175
+Routed clock wire                               234 mm              170 mm              240 mm              175 mm
+Area added, placement to routed (aim 30,000)    43,163 um2          24,826 um2          45,255 um2          26,824 um2
+Hold cells (aim 200)                            131                 89                  141                 68
+Hold slack (aim +0.010 ns)                      +0.002 ns           +0.056 ns           +0.003 ns           +0.033 ns
+Repair stage's hold reading less sign-off's     up to +37 ps        under 1 ps          --                  under 1 ps
+Setup slack                                     +0.158 ns           +0.263 ns           +0.070 ns           +0.198 ns
+Register minus memory clock, slow               +133 to +331 ps     +162 to +313 ps     +114 to +314 ps     +132 to +351 ps
+Scan shift hops across clock groups             198                 163                 190                 178
+Standard-cell area, routed                      626,589 um2         608,252 um2         695,082 um2         676,651 um2
+Utilization, routed (cells and memories)        71.35%              70.17%              75.78%              74.59%
+==============================================  ==================  ==================  ==================  ==================
+
+
+The clock power of the release 1.1 base splits into tree buffers (941,
+1.09 mW), clock gates (158, 0.31 mW), memory clock buffers (0.04 mW),
+wire (26.8 pF, 0.78 mW), register clock pins (0.23 mW) and tree cell
+inputs (0.34 mW). Its insertion delay is 1,210 ps from the port to the
+gate, 208 ps in the gate and 365 ps from the gate to the register, with 9
+buffers and a gate between port and register, and no leaf buffer drives a
+register more than 206 um away (713 um before). The final revision's
+ungated registers now lie inside the gated ones' range (1,662 to 1,753 ps
+against 1,607 to 1,808 ps at the slow corner, closure report), where
+release 1.0.1 had them 100 to 120 ps late. The IR-drop study with the
+supplies at the strap ends, repeated on the release 1.1 base with ``make
+ir-study``, read 1.10 mV on VDD and 1.12 mV on VSS (0.093%), against 1.07
+mV in run r14.
+
+7 Missed aims and what was not checked
+======================================
+
+Two aims of this release were missed, each after three attempts, and
+stay open with their best figures.
+
+- Clock power is 2.77 mW in the base and 2.96 mW in the final revision,
+  a cut of 29% and 33% against the aims of 2.6 and 2.9 mW. The attempts
+  were the trees of section 2, smaller last nodes and drivers (run 3,
+  dropped for its spread), and the trim on the extracted wires (run 4,
+  0.12 mW more). What remains is mostly full-rate: the top tree's 21 last
+  nodes on ``sg13g2_buf_16`` and their nets take 0.77 mW, and the 158
+  gates, clones included, 0.31 mW.
+- The clk spread is 220 ps (base) and 216 ps (final) at the slow corner,
+  against the aim of 150 ps and 340 and 423 ps before. The attempts were
+  the global-route trim in five orders (section 3), the trim on the
+  extracted wires with its two passes (run 4), and the drivers held
+  beside their gates (run 5). What limits it is that the routed clock
+  nets came out up to 110 ps from the global route's estimate on which
+  the tree stage trims, that a leaf of one to three registers is about as
+  fast on any buffer and slower cells break the slew bound, and that the
+  top tree's western branches, over the tall west column, arrive later
+  than the eastern ones.
+
+Further weaknesses: the spread that the tree stage reaches moved by 30 ps
+between runs 4 and 5 for a change that touched the drivers only, so it is
+sensitive to legalization. The final revision's upper memory skew is
++351 ps against +314 ps before, within the specification's +400 ps. The
+tree and global-route stages still read the constraints before any
+parasitics, so their port paths can read up to 18 ps off; both repair
+with margins. Clock power is sign-off's at the typical corner on the
+workload activity, and the arrivals and spreads are at the slow corner.
+The clock pictures draw the wires by their role in the trees, not by
+layer.

@@ -1,31 +1,31 @@
 name,figure,value
 bagan_rcm,bench_cycles_per_crossing,3
 bagan_rcm,bench_latency_cycles,10
-bagan_rcm,cell_area_um2,626589
+bagan_rcm,cell_area_um2,608252
 bagan_rcm,core_area_um2,1.54852e+06
 bagan_rcm,die_area_um2,1.60667e+06
 bagan_rcm,excepted_endpoints,2838
 bagan_rcm,exceptions,16
-bagan_rcm,hold_slack_ns,0.002235
+bagan_rcm,hold_slack_ns,0.0558
 bagan_rcm,max_delays_ns,8
 bagan_rcm,period_ns,8.3167
-bagan_rcm,power_mw,9.47732
-bagan_rcm,setup_slack_ns,0.15789
+bagan_rcm,power_mw,8.33028
+bagan_rcm,setup_slack_ns,0.263212
 bagan_rcm,synth_cells,28580
-bagan_rcm,timed_endpoints,24433
-bagan_rcm,wire_length_um,2.26843e+06
+bagan_rcm,timed_endpoints,24563
+bagan_rcm,wire_length_um,2.23386e+06
 bagan_rcm_final,bench_cycles_per_crossing,3
 bagan_rcm_final,bench_latency_cycles,10
-bagan_rcm_final,cell_area_um2,695082
+bagan_rcm_final,cell_area_um2,676651
 bagan_rcm_final,core_area_um2,1.54852e+06
 bagan_rcm_final,die_area_um2,1.60667e+06
 bagan_rcm_final,excepted_endpoints,2856
 bagan_rcm_final,exceptions,16
-bagan_rcm_final,hold_slack_ns,0.003313
+bagan_rcm_final,hold_slack_ns,0.033371
 bagan_rcm_final,max_delays_ns,8
 bagan_rcm_final,period_ns,8.3167
-bagan_rcm_final,power_mw,10.5861
-bagan_rcm_final,setup_slack_ns,0.0697
+bagan_rcm_final,power_mw,9.12575
+bagan_rcm_final,setup_slack_ns,0.197959
 bagan_rcm_final,synth_cells,30349
-bagan_rcm_final,timed_endpoints,27628
-bagan_rcm_final,wire_length_um,2.35112e+06
+bagan_rcm_final,timed_endpoints,27788
+bagan_rcm_final,wire_length_um,2.31684e+06

@@ -9,7 +9,7 @@ quality order, and returns three 192-bit match words ten cycles later. It is
 one flat level, `bagan_rcm`, in IHP SG13G2 at 120.24 MHz (8.3167 ns), three
 core cycles per crossing, with a 20 MHz register ring for masks and tables.
 
-![Routed base revision, release 1.0.1, run r18](runs/r18_final.png)
+![Routed base revision, release 1.1, run r19](runs/r19_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, the integration notes are `doc/integration.rst`, the
@@ -19,53 +19,55 @@ table are in `runs/`.
 
 ## Status
 
-**Release 1.0.1 is commit `4f2d7d4`.** It releases the two revisions of
-release 1.0 again, laid out by a flow that gives one layout in any
-folder. Release 1.0 (commit `f990f57`) was signed off, but a clean
-checkout of it in another folder gave another base layout and failed its
-record (2,838 excepted endpoints against 2,836): the clock stage sorted
-the memories' read-data registers by address, and the addresses followed
-the folder's path and the environment (run r18,
-`runs/r18_repeatable_layout.rst`). The flow now sorts them by name, runs
-every layout stage in a fixed view of the checkout and run folder with a
-fixed environment (`flow/run_stage`), fixes the thread count at 8, and
-`scripts/compare_stages` compares two builds stage by stage and names the
-first difference. Signing off the repeating flow's layout brought three
-more flow fixes (clock pin slew and setup margins in the repair stage, the
-setup margin at global route; run r18, section 5). The RTL, the
-final-revision patch, the testbench, the constraints and the floorplan are
-those of release 1.0.
+**Release 1.1** lays both revisions out with clock trees that the flow
+builds itself, planned for power and depth (run r19,
+`runs/r19_clock_distribution.rst`). Release 1.0.1 (commit `4f2d7d4`) was
+signed off, but its tree builder put a buffer at every branch point: the
+clock trees took 3.90 mW of 9.48 mW in the base, and a register's clock
+arrived 3.08 ns after the edge at the slow corner. Every register now sits
+at the same depth (trunk, top tree, clock gate, a driver beside the gate,
+leaf buffer), gates with too many or too distant registers are cloned by
+region, the ungated registers get a buffer in place of a gate, and no
+balance buffers are needed. The repair stage on the routed database now
+times its own rerouted result, and its hold reading agrees with
+sign-off's within 1 ps (37 ps apart before). The RTL, the final-revision
+patch, the testbench (now locked with its cases), the constraints and
+the floorplan are those of release 1.0.1, and so are the outline and
+pins.
 
-Each revision was rebuilt from a clean checkout of commit `4f2d7d4`,
-the base in `/var/cache/bagan_rcm/r101/base` and the final revision in
-`/tmp/bagan_rcm_release_101/second_parent/final_checkout`, and `make
-signoff` and `make signoff-final` with `SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS** with 30 checks each, the record included (run r18,
-section 6). Each layout is identical at every stage, byte for byte, to
-those that two other clones in folders of other paths and parents built
-for the record, where `--release` also passed for both revisions. The
-figures below come from that rebuild.
+The figures below come from the layouts that clean clones of commit
+`da4c36b`, the flow of this release, built with `make signoff` and `make
+signoff-final` (run r19, section 6). Sign-off passed every check of both
+revisions on them but the record, which they change, and the record in
+`runs/signoff.csv` was taken from them. The project's own checks passed
+on both (clock report at three corners, scan shift through every chain of
+the routed netlist, four-state run, floorplan check, final-revision
+bench). The release's proof from clean clones of the record's commit
+with `SIGNOFF_FLAGS=--release` is not recorded here yet; until it is, the
+last signed-off release is 1.0.1 (commit `4f2d7d4`).
 
-The base revision is **signed off**: SIGNOFF PASS with all 30 checks
-that apply (the lock among them), in both modes at the three corners, and
-the project's own checks (clock report, scan shift on the routed netlist,
-four-state run, floorplan check, final-revision bench) passed. The final
-revision is **signed off** by its own configuration, whose `[frozen]`
-check holds its outline, pins and pin order to the base's, with the same
-limits file, and its bench gives the base's latency and throughput
-(`scripts/compare_revisions`). It is judged from inside its patched copy,
-where no lock stands beside it, so its lock check is not applicable; the
-limits file it includes is the one that the base's lock check compares.
-`runs/signoff.csv` holds both revisions' records.
+The clock figures of release 1.0.1 and release 1.1 are listed in the
+following table (sign-off's, slow corner for delays, typical for power).
 
-Release 1.0 (commit `f990f57`, run r17) holds the same two revisions, laid
-out by the flow before run r18. Run r15 reworked the clock trees and hold
-repair of the base at their cause: the trees are balanced by delay
-buffers, each memory clock leads its read-data registers by 0.2 to 0.3
-ns, the scan chains follow the clock gates, and the hold margins were
-cut. Hold cells fell from 1,971 to 135, the area added from placement to
-the routed database from 88,728 to 42,821 um2, and the clk spread at the
-slow corner from 531 to 305 ps.
+| Figure | Aim | 1.0.1 base | 1.1 base | 1.0.1 final | 1.1 final |
+|---|---|---|---|---|---|
+| Clock power | 2.6 mW (2.9 final) | 3.90 mW | 2.77 mW | 4.42 mW | 2.96 mW |
+| Mean clk arrival | 2.0 ns | 3.08 ns | 1.78 ns | 3.23 ns | 1.77 ns |
+| clk spread | 150 ps | 340 ps | 220 ps | 423 ps | 216 ps |
+| Tree and balance buffers | 1,000 (base) | 2,570 | 941 | 2,735 | 1,055 |
+| Area added, placement to routed | 30,000 um2 (base) | 43,163 um2 | 24,826 um2 | 45,255 um2 | 26,824 um2 |
+| Hold cells | 200 | 131 | 89 | 141 | 68 |
+| Hold slack | +0.010 ns | +0.002 ns | +0.056 ns | +0.003 ns | +0.033 ns |
+| Setup slack | 0 | +0.158 ns | +0.263 ns | +0.070 ns | +0.198 ns |
+| Scan shift hops across clock groups | 198 | 198 | 163 | 190 | 178 |
+
+The clock nets before and after are drawn in `runs/r19_clock_before.png`
+and `runs/r19_clock_after.png`.
+
+Release 1.0.1 (commit `4f2d7d4`, run r18) holds the same two revisions,
+laid out by a flow that first made every stage repeat in any folder, and
+release 1.0 (commit `f990f57`, run r17) the same again with the tree
+builder's balanced trees of run r15.
 
 RTL freeze: the scan-inserted netlist of the frozen RTL has a cell area A
 of 557,891.7 um2 (27,210 cells without ABC's buffers and the memories,
@@ -79,64 +81,61 @@ revisions are listed in the following table.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.158 ns | +0.070 ns | run r18, sign-off |
-| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15 to r18 |
-| Hold at every corner | slack >= 0 | +0.002 ns (fast) | +0.003 ns | run r18, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.263 ns | +0.198 ns | run r19, sign-off |
+| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15 to r19 |
+| Hold at every corner | slack >= 0 | +0.056 ns (fast) | +0.033 ns (fast) | run r19, sign-off |
 | Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | bench, workload run |
 | Throughput | 3 cycles per crossing | 3.000 | 3.000 | bench, workload run, compare_revisions |
 | Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells | synthesis, runs r11, r12 |
 | Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.07%, a missed estimate (open item 3) | runs r11, r12 |
 | Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | runs r11, r16 |
-| Global route overflow | 0 | 0 | 0 | runs r15 to r18 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | run r18, sign-off |
-| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +133 to +331 ps (slow) | +114 to +314 ps (slow) | run r18, clock_report.tcl |
-| Static IR drop | 3% per rail | 0.047% (ideal supply at every TopMetal2 pin), 0.090% fed at strap ends (run r14, release 1.0 layout) | 0.052% | run r18, sign-off, ir-study |
-| Power, workload run | -- | 9.48 mW (clock trees 3.90 mW) | 10.59 mW (clock trees 4.42 mW) | run r18, sign-off |
+| Global route overflow | 0 | 0 | 0 | runs r15 to r19 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | run r19, sign-off |
+| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +162 to +313 ps (slow) | +132 to +351 ps (slow) | run r19, clock_report.tcl |
+| Static IR drop | 3% per rail | 0.056% (ideal supply at every TopMetal2 pin), 0.093% fed at strap ends | 0.050% | run r19, sign-off, ir-study |
+| Power, workload run | -- | 8.33 mW (clock trees 2.77 mW) | 9.13 mW (clock trees 2.96 mW) | run r19, sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Scan chains | 7 on clk, 1 on ring_clk | 7 x 712 and 300 flops, all shift | 6 x 826, 821 and 300 flops, all shift | scan_shift_sim on the routed netlist |
 
 Closed: specification, interface datasheet, reference model, full RTL and
 its freeze, testbench, the choice of `PHI_CLUSTERS`, constraints for both
-modes, the flow to GDS (scan chains by clock gate, balanced clock trees,
-memory clocks ahead of their read-data registers, a repair stage on the
-routed database's parasitics scaled as sign-off scales them, layouts that
-repeat in any folder, with a stage-by-stage comparison of two builds), both
-revisions' layouts in the frozen outline and their sign-off, the
-hand-off views of both revisions, the IR-drop study with supplies at the
-strap ends (run r14), the integration and release notes, and the
-project's own checks (floorplan, clock report, scan shift, four-state,
-revision and abstract comparisons, closure report). `signoff/pending` is
-empty.
+modes, the flow to GDS (clock trees of equal depth built by the flow,
+scan chains by clock group, memory clocks ahead of their read-data
+registers, a repair stage that times its own routed result on parasitics
+scaled as sign-off scales them, layouts that repeat in any folder, with a
+stage-by-stage comparison of two builds), both revisions' layouts in the
+frozen outline and their sign-off up to the record, the hand-off views of
+release 1.0.1, the IR-drop study with supplies at the strap ends (runs
+r14 and r19), the integration and release notes, and the project's own
+checks (floorplan, clock report, scan shift, four-state, revision and
+abstract comparisons, closure report with clock power and insertion
+delay). `signoff/pending` is empty.
 
 Open, with the best figure and what limits it:
 
-1. Clock skew: the clk registers spread over 317 ps (base) and 425 ps
-   (final) at the slow corner (run r18, clock report), against the 150 ps
-   aimed at by the clock work; the specification's own bound at the
-   macros (-100 to +400 ps) is met. The balance steps by one buffer (0.12
-   to 0.15 ns at the slow corner) and routing widens what it leaves;
-   finer steps broke the clock slew limit (`runs/r15_clock_hold.rst`,
-   section 5). In the final revision the ungated registers sit 100 to 120
-   ps after the gated groups once routed, against 268 ps of spread in
-   release 1.0; the cause is not traced yet.
-2. Area added from placement to the routed database: 43,163 um2 (base)
-   and 45,255 um2 (final, run r18, closure report) against an aim of
-   40,000 um2, of which 31,469 um2 (base) are tree buffers at the
-   builder's H-tree branch points.
-3. The final revision fills 58.07% of the frozen outline against the
-   plan's estimate of about 56%. The difference is the final drop's own
-   logic (its 768 held strip bits), so the outline stays as frozen and
-   the floorplan check's band (51 to 57%) is kept for the base.
-4. Hold is met by 2 ps in the base (a memory data input at the fast
-   corner) and 3 ps in the final revision (run r18): the repair stage
-   repairs hold to 0.03 ns on its own extraction, and sign-off reads up
-   to 28 ps less. Both pass; the margin is thin.
-5. The IR figure assumes the chip holds all 28 TopMetal2 straps at their
-   supply; fed at the strap ends only, release 1.0's base dropped 0.090%
-   (run r14, `doc/integration.rst` section 8); the study was not repeated
-   on release 1.0.1.
-6. The layout repeats on this machine image: one set of tool binaries,
+1. Release 1.1's proof: clean clones of the record's commit rebuilding
+   both revisions to one layout with SIGNOFF PASS under `--release`, the
+   hand-off views and their abstracts against release 1.0.1's, and the
+   times of `make signoff` and `make signoff-final` alone.
+2. Clock power: 2.77 mW (base) and 2.96 mW (final) against the aims of
+   2.6 and 2.9 mW, after three attempts (run r19, section 7). The top
+   tree's last nodes and their nets take 0.77 mW at the full clock rate,
+   and the 158 gates with their clones 0.31 mW; smaller last nodes and
+   drivers widened the spread to 284 ps.
+3. Clock spread: 220 ps (base) and 216 ps (final) at the slow corner
+   against the aim of 150 ps (340 and 423 ps in release 1.0.1), after
+   three attempts (run r19, section 7). The tree stage trims on the global
+   route's parasitics, and the routed clock nets came out up to 110 ps
+   from them; a trim on the extracted wires moved too many cells when
+   legalized.
+4. The final revision fills 58.07% of the frozen outline by the plan's
+   own formula against its estimate of about 56%, and 74.59% of the core
+   once routed with the memories (75.78% in release 1.0.1). The
+   difference is the final drop's own logic (its 768 held strip bits), so
+   the outline stays as frozen and the floorplan check's band (51 to 57%)
+   is kept for the base.
+5. The layout repeats on this machine image: one set of tool binaries,
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
@@ -168,11 +167,9 @@ check, whose utilization band is the base's. Every layout stage runs on
 8 threads, a count that the Makefile fixes, through `flow/run_stage`, which
 needs a private mount namespace (`unshare`, as root or with user
 namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place instead, and its
-layout may then follow the folder). Run side by side in two clean
-clones on this machine (with two sign-off runs, CI and the hand-off views
-beside them for their first quarter hour), `make signoff` took 45 minutes
-and `make signoff-final` 55 (run r18, section 6); alone, one after the
-other in one clean clone, they took 40 and 51 minutes.
+layout may then follow the folder). With release 1.0.1's flow, alone,
+one after the other in one clean clone, they took 40 and 51 minutes (run
+r18, section 6); release 1.1's times are not measured yet.
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the two
 targets run one after the other, since both remake the final revision's
 patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B` compares
@@ -181,14 +178,19 @@ two run folders stage by stage and names the first stage that differs.
 LEF, Liberty, netlist and SPEF at three corners, evaluated SDC of both
 modes) into `build/flow/handoff` and `build/final_flow/handoff` and
 compares their abstracts. `make closure-report` measures hold cells,
-clock arrivals and area by stage of a routed run folder, and `make
-ir-study` repeats the IR-drop study with supplies at the strap ends.
+clock arrivals and area by stage of a routed run folder, then, from the
+sign-off output in `CLOSURE_SIGNOFF`, the clock power by part, the
+insertion delay by clock group and the trees' shape
+(`scripts/clock_tree_report.tcl`), and draws the clock nets
+(`scripts/clock_image.py`); `make ir-study` repeats the IR-drop study
+with supplies at the strap ends.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang front end,
-Verilator, Icarus Verilog, KLayout, Python 3, `unshare` and `setarch`
+Verilator, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`,
+for the clock picture), Python 3, `unshare` and `setarch`
 from util-linux, and the IHP SG13G2 PDK in `$PDK_ROOT`. Only SIGNOFF PASS
 from `signoff` counts as signed off.
 
