@@ -40,8 +40,8 @@ proc load_count {net} {
 
 # Flops that take a memory's read data, through repair buffers if any,
 # sorted by name. A list of object handles sorts by address, which follows
-# the process's memory layout, and the order decides below which gate a
-# memory's clock joins.
+# the process's memory layout (run r18), and these registers set the lead
+# of the memory's clock below.
 proc read_registers {table} {
     set found {}
     set nets {}
