@@ -1,47 +1,44 @@
 .. ==========================================================================
 .. release_notes.rst
-.. Contents, figures and open items of release 1.0.1
+.. Contents, figures and open items of release 1.1
 .. ==========================================================================
 
-=================================
-Bagan-RCM Release 1.0.1 Notes
-=================================
+=============================
+Bagan-RCM Release 1.1 Notes
+=============================
 
 1 Release
 =========
 
-Release 1.0.1 of Bagan-RCM is commit ``4f2d7d4``. It holds two revisions
-of the level ``bagan_rcm``, built by one flow in one outline with one pin
-order. Both were rebuilt from clean checkouts of that commit in folders
-of different paths, gave identical layouts, and gave SIGNOFF PASS under
-``signoff run --release`` (run r18, section 6). On 8 threads, ``make
-signoff`` took 40 minutes and ``make signoff-final`` 51 alone, and 45 and
-55 minutes side by side in two clones.
+Release 1.1 of Bagan-RCM is commit ``752e035``. It holds the two
+revisions of the level ``bagan_rcm`` of release 1.0.1, with the same RTL,
+patch, testbench (now locked with its cases), constraints, outline and
+pins, laid out with clock trees that the flow builds itself (run r19).
+Both were rebuilt from clean checkouts of that commit, gave layouts
+identical at every stage to those that clean clones of commit ``da4c36b``
+(the same flow) built in other folders, and gave SIGNOFF PASS under
+``signoff run --release`` (run r19, section 6). On 8 threads with nothing
+else running, ``make signoff`` took 20 minutes and ``make signoff-final``
+29.
 
-Release 1.0 (commit ``f990f57``, run r17) holds the same RTL, patch,
-testbench, constraints and floorplan. Its base revision rebuilt to the
-signed-off layout only in the folder where it was built: the clock stage
-ordered objects by their addresses, which follow the folder and the
-environment. Release 1.0.1 changes the flow only, as listed in the
-following table.
+The changes from release 1.0.1 (commit ``4f2d7d4``) are in the flow
+only, and are listed in the following table.
 
 ====================================  ==========================================================
-Change                                Reason (run r18)
+Change                                Reason (run r19)
 ====================================  ==========================================================
-Read-data registers sorted by name    The memory clocks joined the net chosen by address order
-Every stage run by ``run_stage``      A tool's result can follow its objects' addresses, which
-                                      follow the checkout's path and the environment; the stage
-                                      gets the same ones in any folder
-Thread count fixed at 8               Some tools' results follow the thread count; every figure
-                                      of the release comes from 8
-Clock pin slew in the repair stage    One flop's clock pin read 158 ps at the typical corner on
-                                      the routed wire, over sign-off's 150 ps; pins over 0.20 ns
-                                      at the slow corner get a larger buffer
-Global route repair to 0.25 ns        Antenna diodes took the final revision from +0.077 to
-                                      -0.124 ns after the repair
-Repair stage setup to 0.10 ns         Nets that the repair changes are estimated until routed;
-                                      the final revision read +0.052 ns there and -0.016 ns at
-                                      sign-off
+Own clock trees of equal depth        The tree builder put a buffer at every branch point:
+                                      2,570 buffers took 3.90 mW, and clocks arrived 3.08 ns
+                                      after the edge; now 941 buffers, 2.77 mW and 1.78 ns
+Clock gates cloned by region          A gate drives one driver of at most 8 leaves; larger or
+                                      wider gates are cloned, the clones named ``_cloneN``
+Trim of leaves and drivers            The branches' loads differ; each cell takes the drive that
+                                      brings its registers nearest the median at the global route
+Scan chains stitched again by group   Clones split a gate's registers, which then alternated
+                                      along a chain (646 hops across groups; now 163)
+Repair stage times its own result     It read up to 37 ps more hold slack than sign-off; it now
+                                      extracts its rerouted result and repairs it again, and
+                                      reads its parasitics before the constraints
 ====================================  ==========================================================
 
 2 Revisions
@@ -75,49 +72,45 @@ The measured figures of both revisions are listed in the following table,
 against the specification's targets.
 
 ==============================================  ====================  =====================  =====================
-Target                                          Specification         Base (run r18)         Final (run r18)
+Target                                          Specification         Base (run r19)         Final (run r19)
 ==============================================  ====================  =====================  =====================
-Setup at the slow corner                        slack >= 0            +0.158 ns              +0.070 ns
-Hold at every corner                            slack >= 0            +0.002 ns              +0.003 ns
+Setup at the slow corner                        slack >= 0            +0.263 ns              +0.198 ns
+Hold at every corner                            slack >= 0            +0.056 ns              +0.033 ns
 Latency, last strip to last match word          at most 12 cycles     10 cycles              10 cycles
 Throughput                                      3 cycles a crossing   3.000                  3.000
-Clock skew at each SRAM (register minus SRAM)   -100 to +400 ps       +133 to +331 ps        +114 to +314 ps
-Static IR drop, ideal supplies at the pins      3% per rail           0.047%                 0.052%
+Clock skew at each SRAM (register minus SRAM)   -100 to +400 ps       +162 to +313 ps        +132 to +351 ps
+Static IR drop, ideal supplies at the pins      3% per rail           0.056%                 0.050%
 DRC, LVS, antennas                              clean                 clean                  clean
 Outline, pins, pin order                        frozen with the base  frozen                 equal (``[frozen]``)
 Utilization (own formula)                       near 56% (final)      52.13%                 58.07%
 Mutants caught, control mutants                 26 of 30, 14 of 20    28 of 30, 20 of 20     28 of 30, 20 of 20
 Coverage, lines and branches                    90%                   100%, 100%             100%, 100%
-Power, workload run                             --                    9.48 mW                10.59 mW
+Power, workload run                             --                    8.33 mW                9.13 mW
 ==============================================  ====================  =====================  =====================
 
-Each revision's sign-off configuration includes the locked limits
-unchanged, and ``runs/signoff.csv`` holds the record of both.
+The clock figures of releases 1.0.1 and 1.1 are compared in the run
+record of run r19, section 6. Each revision's sign-off configuration
+includes the locked limits unchanged, and ``runs/signoff.csv`` holds the
+record of both.
 
 4 Open items
 ============
 
 ``signoff/pending`` is empty: no check of either revision is open. The
-following figures missed an aim or an estimate, or hold little margin,
-and none is a target of the specification.
+following figures missed an aim or an estimate, and none is a target of
+the specification.
 
-- Hold is met by 2 ps (base, a memory data input at the fast corner) and
-  3 ps (final): the repair stage repairs hold to 0.03 ns on its own
-  extraction, and sign-off reads up to 28 ps less.
+- Clock power is 2.77 mW (base) and 2.96 mW (final), against aims of 2.6
+  and 2.9 mW; the top tree's last nodes and the gates with their clones
+  take most of what remains at the full clock rate.
+- The clk registers spread over 220 ps (base) and 216 ps (final) at the
+  slow corner, against an aim of 150 ps; the tree stage trims on the
+  global route's parasitics, which the routed clock nets miss by up to
+  110 ps.
 - The final revision fills 58.07% of the frozen outline, against the
   plan's estimate of about 56%, because of its 768 held strip bits. The
   outline stays as frozen, and the floorplan check keeps its band (51 to
   57%) for the base.
-- The clk registers spread over 317 ps (base) and 425 ps (final) at the
-  slow corner, against the 150 ps aimed at by the clock work of run r15.
-  The final revision's spread was 268 ps in release 1.0; its ungated
-  registers now sit 100 to 120 ps after the gated groups once routed, a
-  cause not yet traced.
-- The area added from placement to the routed database is 43,163 um2
-  (base) and 45,255 um2 (final), against an aim of 40,000 um2.
-- The IR figure holds the 28 TopMetal2 straps ideal; fed at the strap
-  ends only, release 1.0's base dropped 0.090% (run r14), and the study
-  was not repeated on release 1.0.1.
 - The layouts repeat on this machine image (one set of tool binaries, one
   kernel, 8 threads); another image may give other layouts, and
   ``scripts/compare_stages`` names the first stage that differs.

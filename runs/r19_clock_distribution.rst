@@ -57,8 +57,8 @@ and loads.
 
 - Depth. Every register has the same cells on its path: a trunk from the
   port, a top tree, the clock gate, a driver beside the gate, a leaf
-  buffer and the register. The ungated registers get a buffer in place of
-  a gate. Equal depth makes the branches track each other over corners,
+  buffer and the register. The ungated registers get a buffer
+  (``sg13g2_buf_1``) in place of a gate. Equal depth makes the branches track each other over corners,
   so the structure balances them and no balance buffers are needed.
 - Leaves. Registers are cut into clusters of at most 8, the kit's fanout
   limit, by halving along the wider side of their box, and a cluster
@@ -183,14 +183,16 @@ Run    Flow                                          Setup    Hold     Clock    
 5      2 and drivers put back beside their gates     +0.263   +0.056   2.765     1.783     220
 =====  ============================================  =======  =======  ========  ========  ======
 
-Run 3 was stopped at the global route, where its spread read 284 ps
+Run 5 also checks setup as well as hold on the repair stage's extracted
+result. Run 3 was stopped at the global route, where its spread read 284 ps
 (section 3). Run 4's final revision missed setup by 5 ps. Run 5 is the
 flow of this release.
 
-The trim on the extracted wires of run 4 worked in the repair stage's own
-view, from 267 to 183 ps without derates, but it resized 375 leaves, and
-legalizing them moved them and their neighbours and rerouted 534 nets, so
-sign-off read 253 ps. It also added 0.12 mW of clock power, and it was
+The trim on the extracted wires of run 4 narrowed the spread to 183 ps in
+the repair stage's own view (without derates; on run 1's routed database
+it took 254 ps to 154 ps there), but it resized 375 leaves, and legalizing
+them moved them and their neighbours and rerouted 534 nets, so sign-off
+read 253 ps. It also added 0.12 mW of clock power, and it was
 taken out. The largest single spread in runs 1 to 4 came from a clock
 gate, the kit's weakest drive, whose driver had been legalized 40 um away
 (265 ps through the gate against about 200 ps elsewhere). Run 5 puts each
@@ -236,6 +238,23 @@ Standard-cell area, routed                      626,589 um2         608,252 um2 
 Utilization, routed (cells and memories)        71.35%              70.17%              75.78%              74.59%
 ==============================================  ==================  ==================  ==================  ==================
 
+
+Commit ``752e035`` changes a comment of ``flow/cts.tcl`` and adds the
+record and the documents, and is release 1.1. Each revision was rebuilt
+from a clean clone of it with nothing else running, the base in
+``/var/cache/bagan_rcm/r11proof/base_clone`` (``make signoff``, 1,171 s)
+and the final revision in
+``/tmp/bagan_rcm_release_11/other_parent/final_checkout`` (``make
+signoff-final``, 1,735 s), both with ``SIGNOFF_FLAGS=--release``: SIGNOFF
+PASS with 30 checks each, the lock (base) and the record included, and
+the project's checks passed. ``scripts/compare_stages`` found all 14
+stages of each, from the synthesized netlist to the GDS, identical to the
+record's builds in ``/var/cache/bagan_rcm/rel11``, whose paths and
+parents differ (``runs/r19_compare_base.txt``,
+``runs/r19_compare_final.txt``). ``make views`` and ``make final-views``
+wrote both revisions' hand-off views, ``scripts/compare_abstracts`` found
+their abstracts equal, and each equal to release 1.0.1's, written again
+from its clean clone. ``make ci`` passed 11 of 11.
 
 The clock power of the release 1.1 base splits into tree buffers (941,
 1.09 mW), clock gates (158, 0.31 mW), memory clock buffers (0.04 mW),

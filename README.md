@@ -19,8 +19,8 @@ table are in `runs/`.
 
 ## Status
 
-**Release 1.1** lays both revisions out with clock trees that the flow
-builds itself, planned for power and depth (run r19,
+**Release 1.1 is commit `752e035`.** It lays both revisions out with clock
+trees that the flow builds itself, planned for power and depth (run r19,
 `runs/r19_clock_distribution.rst`). Release 1.0.1 (commit `4f2d7d4`) was
 signed off, but its tree builder put a buffer at every branch point: the
 clock trees took 3.90 mW of 9.48 mW in the base, and a register's clock
@@ -29,22 +29,36 @@ at the same depth (trunk, top tree, clock gate, a driver beside the gate,
 leaf buffer), gates with too many or too distant registers are cloned by
 region, the ungated registers get a buffer in place of a gate, and no
 balance buffers are needed. The repair stage on the routed database now
-times its own rerouted result, and its hold reading agrees with
-sign-off's within 1 ps (37 ps apart before). The RTL, the final-revision
-patch, the testbench (now locked with its cases), the constraints and
-the floorplan are those of release 1.0.1, and so are the outline and
-pins.
+times its own rerouted result, and its hold reading agrees with sign-off's
+within 1 ps (37 ps apart before). The RTL, the final-revision patch, the
+testbench (now locked with its cases), the constraints and the floorplan
+are those of release 1.0.1, and so are the outline and pins.
 
-The figures below come from the layouts that clean clones of commit
-`da4c36b`, the flow of this release, built with `make signoff` and `make
-signoff-final` (run r19, section 6). Sign-off passed every check of both
-revisions on them but the record, which they change, and the record in
-`runs/signoff.csv` was taken from them. The project's own checks passed
-on both (clock report at three corners, scan shift through every chain of
-the routed netlist, four-state run, floorplan check, final-revision
-bench). The release's proof from clean clones of the record's commit
-with `SIGNOFF_FLAGS=--release` is not recorded here yet; until it is, the
-last signed-off release is 1.0.1 (commit `4f2d7d4`).
+Each revision was rebuilt from a clean clone of commit `752e035` with
+nothing else running, the base in `/var/cache/bagan_rcm/r11proof/base_clone`
+and the final revision in
+`/tmp/bagan_rcm_release_11/other_parent/final_checkout`, and `make
+signoff` and `make signoff-final` with `SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS** with 30 checks each, the lock (base) and the record
+included, and the project's own checks passed (clock report at three
+corners, scan shift through every chain of the routed netlist, four-state
+run, floorplan check, final-revision bench). `scripts/compare_stages`
+found every stage of each, from synthesis to the GDS, identical to the
+layouts that clean clones of commit `da4c36b` (the same flow) built in
+`/var/cache/bagan_rcm/rel11`, from which the record was taken. The
+hand-off views of both revisions (`make views`, `make final-views`) have
+equal abstracts, and each equals release 1.0.1's (run r19, section 6).
+The figures below come from that layout.
+
+The base revision is **signed off**: SIGNOFF PASS with all 30 checks
+that apply, in both modes at the three corners. The final revision is
+**signed off** by its own configuration, whose `[frozen]` check holds its
+outline, pins and pin order to the base's, with the same limits file,
+and its bench gives the base's latency and throughput
+(`scripts/compare_revisions`). It is judged from inside its patched copy,
+where no lock stands beside it, so its lock check is not applicable; the
+limits file it includes is the one that the base's lock check compares.
+`runs/signoff.csv` holds both revisions' records.
 
 The clock figures of release 1.0.1 and release 1.1 are listed in the
 following table (sign-off's, slow corner for delays, typical for power).
@@ -105,8 +119,8 @@ scan chains by clock group, memory clocks ahead of their read-data
 registers, a repair stage that times its own routed result on parasitics
 scaled as sign-off scales them, layouts that repeat in any folder, with a
 stage-by-stage comparison of two builds), both revisions' layouts in the
-frozen outline and their sign-off up to the record, the hand-off views of
-release 1.0.1, the IR-drop study with supplies at the strap ends (runs
+frozen outline and their sign-off, the hand-off views of both
+revisions, the IR-drop study with supplies at the strap ends (runs
 r14 and r19), the integration and release notes, and the project's own
 checks (floorplan, clock report, scan shift, four-state, revision and
 abstract comparisons, closure report with clock power and insertion
@@ -114,28 +128,24 @@ delay). `signoff/pending` is empty.
 
 Open, with the best figure and what limits it:
 
-1. Release 1.1's proof: clean clones of the record's commit rebuilding
-   both revisions to one layout with SIGNOFF PASS under `--release`, the
-   hand-off views and their abstracts against release 1.0.1's, and the
-   times of `make signoff` and `make signoff-final` alone.
-2. Clock power: 2.77 mW (base) and 2.96 mW (final) against the aims of
+1. Clock power: 2.77 mW (base) and 2.96 mW (final) against the aims of
    2.6 and 2.9 mW, after three attempts (run r19, section 7). The top
    tree's last nodes and their nets take 0.77 mW at the full clock rate,
    and the 158 gates with their clones 0.31 mW; smaller last nodes and
    drivers widened the spread to 284 ps.
-3. Clock spread: 220 ps (base) and 216 ps (final) at the slow corner
+2. Clock spread: 220 ps (base) and 216 ps (final) at the slow corner
    against the aim of 150 ps (340 and 423 ps in release 1.0.1), after
    three attempts (run r19, section 7). The tree stage trims on the global
    route's parasitics, and the routed clock nets came out up to 110 ps
    from them; a trim on the extracted wires moved too many cells when
    legalized.
-4. The final revision fills 58.07% of the frozen outline by the plan's
+3. The final revision fills 58.07% of the frozen outline by the plan's
    own formula against its estimate of about 56%, and 74.59% of the core
    once routed with the memories (75.78% in release 1.0.1). The
    difference is the final drop's own logic (its 768 held strip bits), so
    the outline stays as frozen and the floorplan check's band (51 to 57%)
    is kept for the base.
-5. The layout repeats on this machine image: one set of tool binaries,
+4. The layout repeats on this machine image: one set of tool binaries,
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
@@ -167,9 +177,10 @@ check, whose utilization band is the base's. Every layout stage runs on
 8 threads, a count that the Makefile fixes, through `flow/run_stage`, which
 needs a private mount namespace (`unshare`, as root or with user
 namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place instead, and its
-layout may then follow the folder). With release 1.0.1's flow, alone,
-one after the other in one clean clone, they took 40 and 51 minutes (run
-r18, section 6); release 1.1's times are not measured yet.
+layout may then follow the folder). With nothing else running, each in
+a clean clone, `make signoff` took 1,171 s (20 minutes) and `make
+signoff-final` 1,735 s (29 minutes) by the system clock (run r19,
+section 6); with release 1.0.1's flow they had taken 40 and 51 minutes.
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the two
 targets run one after the other, since both remake the final revision's
 patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B` compares
