@@ -61,9 +61,11 @@ limits file it includes is the one that the base's lock check compares.
 `runs/signoff.csv` holds both revisions' records.
 
 The clock figures of release 1.0.1 and release 1.1 are listed in the
-following table (sign-off's, slow corner for delays, typical for power).
+following table, from sign-off (slow corner for delays, typical for
+power) and, for hold cells, area added and hops, from
+`scripts/closure_report.tcl` on the same layouts.
 
-| Figure | Aim | 1.0.1 base | 1.1 base | 1.0.1 final | 1.1 final |
+| Figure | Aim | 1.0.1 base, run r18 | 1.1 base, run r19 | 1.0.1 final, run r18 | 1.1 final, run r19 |
 |---|---|---|---|---|---|
 | Clock power | 2.6 mW (2.9 final) | 3.90 mW | 2.77 mW | 4.42 mW | 2.96 mW |
 | Mean clk arrival | 2.0 ns | 3.08 ns | 1.78 ns | 3.23 ns | 1.77 ns |
