@@ -36,6 +36,8 @@ FLOW_SETUP := flow/settings.tcl flow/run_stage constraints/func.sdc constraints/
         cts route eco finish views handoff final-tree final-bench final-synth \
         final-floorplan final-grid final-place final-cts final-route final-eco \
         final-finish final-views compare-abstracts frozen-def signoff-final \
+        metal-tree metal-bench metal-mutants metal-coverage metal-synth metal-eco \
+        metal-finish metal-views signoff-metal compare-masks \
         ci signoff clean
 
 all: place
@@ -51,16 +53,20 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make final-bench      final revision: apply eco/final.patch to a copy, run its bench"
+	@echo "make metal-bench      metal-change revision: eco/metal.patch after final.patch, its bench"
+	@echo "                      (also metal-mutants, metal-coverage)"
 	@echo "make ci               everything that CI runs"
 	@echo "make cts route eco finish"
 	@echo "                      clock tree, routing, repair on extracted parasitics, fill and GDS"
-	@echo "make handoff          hand-off views of both revisions (GDS, abstract LEF, Liberty,"
+	@echo "make handoff          hand-off views of the three revisions (GDS, abstract LEF, Liberty,"
 	@echo "                      netlist, SPEF, SDC), and their abstracts compared"
 	@echo "make views            the same views of one revision, in FLOW_DIR/handoff"
 	@echo "make signoff          the level from a clean checkout to GDS, then sign-off"
 	@echo "make final-finish     final revision to GDS in FINAL_FLOW_DIR (also final-synth ... final-views)"
 	@echo "make signoff-final    final revision to GDS, then its own sign-off"
-	@echo "make compare-abstracts  both revisions' hand-off abstracts: same outline and pins"
+	@echo "make metal-finish     metal-only change on the final revision's routed database, to GDS"
+	@echo "make signoff-metal    the metal-change revision to GDS, its sign-off and the changed masks"
+	@echo "make compare-abstracts  the revisions' hand-off abstracts: same outline and pins"
 	@echo "make frozen-def       signoff/bagan_rcm_base.def from the base layout (FROZEN_DATABASE=...)"
 
 # ==========================================================================
@@ -69,9 +75,11 @@ help:
 
 # A stage reruns when the content of its inputs changes, not their dates,
 # so a fresh checkout over a kept build folder reuses what is still valid.
+# A third argument adds a setting that the stage reads (FLOW_SPARES, which
+# only the final revision's targets set).
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ cat $(2); echo "threads $(FLOW_THREADS)"; } | sha256sum > $(1).new
+	@{ cat $(2); echo "threads $(FLOW_THREADS)"; $(if $(3),echo "$(3)";) } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -88,7 +96,7 @@ $(FLOW_DIR)/grid.inputs: FORCE
 	$(call stamp,$@,flow/grid.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/place.inputs: FORCE
-	$(call stamp,$@,flow/place.tcl flow/scan_chains.tcl $(FLOW_SETUP))
+	$(call stamp,$@,flow/place.tcl flow/scan_chains.tcl flow/spares.tcl $(FLOW_SETUP),spares $(FLOW_SPARES))
 
 $(FLOW_DIR)/cts.inputs: FORCE
 	$(call stamp,$@,flow/cts.tcl $(FLOW_SETUP))
@@ -236,11 +244,12 @@ final-bench: final-tree bench
 FINAL_STAGES := synth floorplan grid place cts route eco finish views
 
 $(addprefix final-,$(FINAL_STAGES)): final-tree
-	$(MAKE) $(@:final-%=%) FLOW_DIR=$(FINAL_FLOW_DIR) RTL_DIR=$(FINAL_TREE)/rtl
+	$(MAKE) $(@:final-%=%) FLOW_DIR=$(FINAL_FLOW_DIR) RTL_DIR=$(FINAL_TREE)/rtl FLOW_SPARES=1
 
-# Both revisions' abstracts must carry the same outline and pins.
-compare-abstracts: views final-views
+# The revisions' abstracts must carry the same outline and pins.
+compare-abstracts: views final-views metal-views
 	python3 scripts/compare_abstracts $(HANDOFF_DIR)/bagan_rcm.lef $(FINAL_FLOW_DIR)/handoff/bagan_rcm.lef
+	python3 scripts/compare_abstracts $(FINAL_FLOW_DIR)/handoff/bagan_rcm.lef $(METAL_FLOW_DIR)/handoff/bagan_rcm.lef
 
 handoff: compare-abstracts
 
@@ -254,6 +263,29 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds
 
 frozen-def: $(FROZEN_DATABASE)
 	FROZEN_DATABASE=$(FROZEN_DATABASE) FROZEN_DEF=$(FROZEN_DEF) openroad -exit -no_init scripts/write_frozen_def.tcl
+
+# ==========================================================================
+# Metal-change revision
+# ==========================================================================
+
+METAL_TREE ?= build/metal/tree
+METAL_CFG  := signoff/bagan_rcm_metal.toml
+
+metal-tree:
+	sh eco/apply.sh $(METAL_TREE) eco/metal.patch
+
+# Judged from inside its tree like the final revision, and its latency and
+# throughput held to the final revision's
+metal-bench: metal-tree final-bench
+	cd $(METAL_TREE) && python3 tests/model/test_rcm_model.py
+	cd $(METAL_TREE) && signoff run $(METAL_CFG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_metal_bench
+	python3 scripts/compare_revisions build/signoff_final_bench/report.json build/signoff_metal_bench/report.json
+
+metal-mutants: metal-tree
+	cd $(METAL_TREE) && signoff run $(METAL_CFG) --only mutants -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_metal_mutants
+
+metal-coverage: metal-tree
+	cd $(METAL_TREE) && signoff run $(METAL_CFG) --only coverage -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_metal_coverage
 
 # ==========================================================================
 # Sign-off
@@ -282,6 +314,77 @@ signoff-final: final-finish
 	cd $(FINAL_TREE) && python3 scripts/four_state_sim
 	$(MAKE) final-bench
 	python3 -c "import json, sys; v = json.load(open('build/signoff_final/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
+
+# ==========================================================================
+# Metal-change revision: layout
+# ==========================================================================
+
+# The change is made on the production revision's routed database by
+# flow/metal_eco.tcl, with its spare cells and on metal only. The changed
+# RTL is synthesized for sign-off's equivalence check and is not placed.
+# The production database and its parasitics are copied in when their
+# content changes, so the stage reads no other folder.
+METAL_FLOW_DIR ?= build/metal_flow
+METAL_SIGNOFF  ?= build/signoff_metal
+
+$(METAL_FLOW_DIR)/metal.inputs: FORCE
+	$(call stamp,$@,flow/metal_eco.tcl flow/extract.tcl $(FLOW_SETUP))
+
+$(METAL_FLOW_DIR)/metal_finish.inputs: FORCE
+	$(call stamp,$@,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP))
+
+metal-synth: metal-tree
+	$(MAKE) synth FLOW_DIR=$(METAL_FLOW_DIR) RTL_DIR=$(METAL_TREE)/rtl
+
+metal-eco: final-finish
+	mkdir -p $(METAL_FLOW_DIR)
+	for pair in final.odb:production.odb 6_eco_slow.spef:production_slow.spef 6_eco_fast.spef:production_fast.spef; do \
+	    cmp -s $(FINAL_FLOW_DIR)/$${pair%%:*} $(METAL_FLOW_DIR)/$${pair##*:} || \
+	        cp $(FINAL_FLOW_DIR)/$${pair%%:*} $(METAL_FLOW_DIR)/$${pair##*:}; \
+	done
+	$(MAKE) $(METAL_FLOW_DIR)/6_metal.odb
+
+$(METAL_FLOW_DIR)/6_metal.odb: $(METAL_FLOW_DIR)/production.odb $(METAL_FLOW_DIR)/metal.inputs
+	FLOW_DIR=$(METAL_FLOW_DIR) $(STAGE) flow/metal_eco.tcl > $(METAL_FLOW_DIR)/metal_eco.log
+
+# The finish stage adds no filler cell here, since the production
+# revision's rows are full.
+metal-finish: metal-eco
+	$(MAKE) $(METAL_FLOW_DIR)/final.gds
+
+$(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/6_metal.odb $(METAL_FLOW_DIR)/metal_finish.inputs
+	FLOW_DIR=$(METAL_FLOW_DIR) FLOW_ROUTED_STAGE=6_metal $(STAGE) flow/finish.tcl > $(METAL_FLOW_DIR)/finish.log
+
+metal-views: metal-finish
+	for corner in slow typ fast; do \
+	    for mode in func scan_shift; do \
+	        FLOW_DIR=$(METAL_FLOW_DIR) FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_MODE=$$mode $(STAGE) flow/handoff.tcl \
+	            > $(METAL_FLOW_DIR)/handoff_$${mode}_$$corner.log; \
+	    done; \
+	done
+
+# The masks that the change touched, layer by layer between the two GDS
+# files. The aim is that only Metal1 to Metal4 and Via1 to Via3 differ;
+# this target fails when another mask changed. signoff-metal lists them
+# and goes on, and fails only when the comparison cannot run.
+compare-masks: metal-finish
+	$(PYTHON_EXE) scripts/compare_masks $(FINAL_FLOW_DIR)/final.gds $(METAL_FLOW_DIR)/final.gds \
+	    --report $(METAL_FLOW_DIR)/masks.rpt
+
+# The changed revision's sign-off holds it to the production database
+# ([frozen]), and the project's checks follow as for the other revisions.
+signoff-metal: metal-finish metal-synth
+	mkdir -p $(METAL_TREE)/runs
+	cp runs/signoff.csv $(METAL_TREE)/runs/
+	-cd $(METAL_TREE) && signoff run $(METAL_CFG) -D flow=$(abspath $(METAL_FLOW_DIR)) \
+	    -D production=$(abspath $(FINAL_FLOW_DIR)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CURDIR)/$(METAL_SIGNOFF)
+	FLOW_DIR=$(METAL_FLOW_DIR) CLOCK_DATABASE=$(METAL_FLOW_DIR)/final.odb openroad -exit -no_init scripts/clock_report.tcl
+	python3 scripts/scan_shift_sim $(METAL_FLOW_DIR)/final.odb --work $(METAL_FLOW_DIR)/scan
+	cd $(METAL_TREE) && python3 scripts/four_state_sim
+	$(PYTHON_EXE) scripts/compare_masks $(FINAL_FLOW_DIR)/final.gds $(METAL_FLOW_DIR)/final.gds \
+	    --report $(METAL_FLOW_DIR)/masks.rpt || test $$? -le 1
+	$(MAKE) metal-bench
+	python3 -c "import json, sys; v = json.load(open('$(METAL_SIGNOFF)/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
 
 # IR drop with both supplies fed only at the TopMetal2 strap ends (run r14).
 # It reads a routed FLOW_DIR and builds nothing, so it can run on a kept

@@ -281,3 +281,66 @@ following table with the run that showed each.
      - minor
      - Open: three attempts each are recorded, with what limits them.
      - run r19, section 7
+
+5 Spare cells and the metal-only change
+=======================================
+
+The production revision with spare cells and the metal-only change on it
+brought the findings in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Check that covers it
+   * - M1
+     - The final revision had no spare cells and no field that metal could
+       change, so any change after the masks are ordered needed new base
+       layers.
+     - major
+     - 26 spare groups of 25 cells each (1.26% of the standard-cell area)
+       at the units where a late change lands, and ``ID`` bits 7:4 from
+       tie cells with a spare of the other value beside each.
+     - run r20; ``reports/spares.rpt``; sign-off of the final revision
+   * - M2
+     - A spare cell tied and marked ``dont_touch`` before ``global_connect``
+       kept its supply pins open (1,016 pins), and the IR check could not
+       count its current.
+     - major
+     - The supplies are joined before ``dont_touch`` is set.
+     - sign-off grid and ir checks
+   * - M3
+     - Two pins of one spare cell on one tie net were joined by the router
+       inside the cell, and the extraction found no path to the second.
+     - moderate
+     - A group's pins go to its tie nets in turn, so no cell has two pins
+       on one net.
+     - sign-off parasitics check
+   * - M4
+     - The first spare plan put no group at the reply register, whose
+       paths have about 0.15 ns of slack; the read-back of the new
+       ``CONTROL`` bits missed by 0.590 ns there.
+     - major
+     - Groups at the reply register, the control register and the
+       previous-crossing select; the read-back term enters the last NAND
+       at the input with the most slack.
+     - run r21; sign-off timing of the metal-change revision
+   * - M5
+     - New wires of 300 um from the command register broke the antenna
+       rule, and the first plan had no diode to mend it with metal.
+     - moderate
+     - Two antenna diodes in every group; the change takes one beside a
+       gate that breaks the rule, and a repeater beside the command data.
+     - run r21; sign-off antenna check of the metal-change revision
+   * - M6
+     - A net that is routed again loses its Metal5 pieces, and the
+       detailed router takes Metal5 for new wires whatever the global
+       route, so the change touches Metal5 and Via4.
+     - minor
+     - Connections keep off nets on Metal5 and the global route of the
+       change stays on Metal2 to Metal4; Metal5 and Via4 still change
+       (open, with three attempts recorded).
+     - run r21; ``scripts/compare_masks``

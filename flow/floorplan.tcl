@@ -218,9 +218,41 @@ if {[llength $unplaced]} {
 # Tie cells
 # ==========================================================================
 
+# The final revision's ID revision bits each come from a tie cell of their
+# own (rcm_metal_revision). repair_tie_fanout names a new tie cell after
+# its load, so each bit's load pin is noted first, and its tie cell and net
+# get the bit's name afterwards for the spare ties that placement adds.
+set revision_loads {}
+foreach inst [$block getInsts] {
+    if {![regexp {u_metal_revision/g_bit\\?\[([0-9])\\?\]} [$inst getName] -> bit]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend revision_loads [list $bit [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+
 foreach {tie_cell tie_port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
     repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
+}
+
+foreach load $revision_loads {
+    lassign $load bit inst pin
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] rename metal_revision_tie_$bit
+        }
+    }
+    $net rename metal_revision_$bit
+}
+if {[llength $revision_loads] && [llength $revision_loads] != 4} {
+    error "metal revision: [llength $revision_loads] tie loads for 4 bits"
 }
 
 # ==========================================================================

@@ -24,6 +24,11 @@ if {$timing_driven} {
 }
 global_placement {*}$placement_options
 
+# The production revision carries spare cells, which join the scan chains
+if {[setting FLOW_SPARES 0]} {
+    source $project_root/flow/spares.tcl
+}
+
 source $project_root/flow/scan_chains.tcl
 save_stage 4_1_global
 

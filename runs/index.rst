@@ -34,6 +34,8 @@ r16    3, final      sign-off            +0.090     0          +0.025     0     
 r17    3             sign-off, clean     +0.140     0          +0.016     0         0      626,055
 r18    3, final      sign-off, clean     +0.158     0          +0.002     0         0      626,589
 r19    3, final      sign-off, clean     +0.263     0          +0.056     0         0      608,252
+r20    final         sign-off            +0.382     0          +0.046     0         0      686,745
+r21    metal change  sign-off            +0.379     0          +0.045     --        0      686,745
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -63,3 +65,8 @@ project's own clock trees of equal depth, has the repair stage time its
 own routed result, and rebuilds both revisions for release 1.1; its row
 gives the base, and the final revision had setup +0.198 ns, hold +0.033
 ns and 676,651 um2.
+Run r20 adds spare cells and the metal revision field to the final
+revision, mends the spare plan after run r21's first attempts, and signs
+the production revision off; its row gives that revision. Run r21 makes
+the metal-only change on run r20's routed database; its row gives the
+metal-change revision, whose global route covers only the changed nets.

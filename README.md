@@ -9,7 +9,7 @@ quality order, and returns three 192-bit match words ten cycles later. It is
 one flat level, `bagan_rcm`, in IHP SG13G2 at 120.24 MHz (8.3167 ns), three
 core cycles per crossing, with a 20 MHz register ring for masks and tables.
 
-![Routed base revision, release 1.1, run r19](runs/r19_final.png)
+![Routed production revision with spare cells, release 1.2, run r20](runs/r20_final.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, the integration notes are `doc/integration.rst`, the
@@ -19,46 +19,66 @@ table are in `runs/`.
 
 ## Status
 
-**Release 1.1 is commit `752e035`.** It lays both revisions out with clock
-trees that the flow builds itself, planned for power and depth (run r19,
-`runs/r19_clock_distribution.rst`). Release 1.0.1 (commit `4f2d7d4`) was
-signed off, but its tree builder put a buffer at every branch point: the
-clock trees took 3.90 mW of 9.48 mW in the base, and a register's clock
-arrived 3.08 ns after the edge at the slow corner. Every register now sits
-at the same depth (trunk, top tree, clock gate, a driver beside the gate,
-leaf buffer), gates with too many or too distant registers are cloned by
-region, the ungated registers get a buffer in place of a gate, and no
-balance buffers are needed. The repair stage on the routed database now
-times its own rerouted result, and its hold reading agrees with sign-off's
-within 1 ps (37 ps apart before). The RTL, the final-revision patch, the
-testbench (now locked with its cases), the constraints and the floorplan
-are those of release 1.0.1, and so are the outline and pins.
+**Release 1.2** makes the final revision, the one that goes to masks,
+ready for a metal-only change, and carries one out on it (runs r20 and
+r21). Its figures come from the layouts of runs r20 and r21, built from
+the files of the commit that adds this record (`runs/signoff.csv`); the
+release's rebuild from clean clones is still to run.
 
-Each revision was rebuilt from a clean clone of commit `752e035` with
-nothing else running, the base in `/var/cache/bagan_rcm/r11proof/base_clone`
-and the final revision in
-`/tmp/bagan_rcm_release_11/other_parent/final_checkout`, and `make
-signoff` and `make signoff-final` with `SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS** with 30 checks each, the lock (base) and the record
-included, and the project's own checks passed (clock report at three
-corners, scan shift through every chain of the routed netlist, four-state
-run, floorplan check, final-revision bench). `scripts/compare_stages`
-found every stage of each, from synthesis to the GDS, identical to the
-layouts that clean clones of commit `da4c36b` (the same flow) built in
-`/var/cache/bagan_rcm/rel11`, from which the record was taken. The
-hand-off views of both revisions (`make views`, `make final-views`) have
-equal abstracts, and each equals release 1.0.1's (run r19, section 6).
-The figures below come from that layout.
+- **Production revision with spares** (the final revision, re-signed
+  off). 26 spare groups of 25 kit cells (two scan flops with reset, two
+  multiplexers for their load path, NAND, NOR, AOI, OAI, inverters, two
+  buffer strengths, a delay cell, two antenna diodes, tie cells) sit where
+  a late change lands: the reply and control registers, the register
+  ring, the strip capture and previous-crossing select, the builders'
+  inputs, the claim units' order stage and the output formatter. They
+  take 8,661.9 um2 with the four spare revision ties, 1.26% of the
+  standard-cell area (aim 1.5%). The spare flops are clocked on leaves
+  of the planned tree and sit on the scan chains. `ID` bits 7:4 are the
+  metal revision (0 here, `ID` still reads `32'h5243_4D02`), each bit a
+  tie cell of its own with a spare of the other value beside it. The
+  plan and its mending are in `runs/r20_spare_plan.rst`.
+- **Metal-change revision** (`eco/metal.patch` on top of the final
+  patch): `CONTROL` bits 13:8 enable the previous-crossing OR for each
+  layer's 32 eta strips, bits 5:0 now for the 96 phi strips only, and
+  `ID` reads `32'h5243_4D12`. `flow/metal_eco.tcl` (`make
+  metal-finish`) makes the change on the production revision's routed
+  database with 47 spare cells and the revision tie: no cell added,
+  moved or resized, 27 gate pins moved, 111 nets routed again. Its
+  sign-off holds the base layers, ports, pins, pin order and outline to
+  the production database (`[frozen]`), and equivalence is proved
+  against the resynthesized changed RTL. Four attempts on the way and
+  the feasibility map are in `runs/r21_metal_change.rst`.
+- **Masks changed** (`scripts/compare_masks`, layer by layer between
+  the two GDS files): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+  and also **Via4 and Metal5** (18 vias and 20.1 um2 in 9 pieces), which
+  misses the aim of Metal1 to Metal4 and their vias only (open item 1).
+  No base layer, TopVia or TopMetal changed.
 
-The base revision is **signed off**: SIGNOFF PASS with all 30 checks
-that apply, in both modes at the three corners. The final revision is
-**signed off** by its own configuration, whose `[frozen]` check holds its
-outline, pins and pin order to the base's, with the same limits file,
-and its bench gives the base's latency and throughput
-(`scripts/compare_revisions`). It is judged from inside its patched copy,
-where no lock stands beside it, so its lock check is not applicable; the
-limits file it includes is the one that the base's lock check compares.
-`runs/signoff.csv` holds both revisions' records.
+The base revision is unchanged: its flow code paths are those of
+release 1.1 (the spares are added only where `FLOW_SPARES` is 1, which
+only the final revision's targets set).
+
+The production revision and the metal-change revision against release
+1.1's final revision are listed in the following table, from sign-off
+(slow corner for setup, fast for hold, typical for power) and
+`make closure-report` on the same layouts.
+
+| Figure | 1.1 final, run r19 | 1.2 production, run r20 | 1.2 metal change, run r21 |
+|---|---|---|---|
+| Setup slack | +0.198 ns | +0.382 ns | +0.379 ns |
+| Hold slack (aim +0.010 ns) | +0.033 ns | +0.046 ns | +0.045 ns |
+| clk spread (aim 150 ps) | 216 ps | 175 ps | 175 ps |
+| Clock power (aim 2.9 mW) | 2.96 mW | 3.33 mW | 3.33 mW |
+| Power, workload run | 9.13 mW | 9.74 mW | 9.74 mW |
+| Standard-cell area | 676,651 um2 | 686,745 um2 | 686,745 um2 |
+| Utilization, own formula | 58.07% | 58.88% with spares | the same |
+| Utilization, routed with memories | 74.59% | 75.24% | the same |
+| Hold cells | 68 | 106 | the same |
+
+The spare flops add ten ungated clock groups (21 against 11), each with
+its own driver and leaf, which accounts for most of the 0.37 mW of clock
+power over release 1.1; the spread fell with the new clustering.
 
 The clock figures of release 1.0.1 and release 1.1 are listed in the
 following table, from sign-off (slow corner for delays, typical for
@@ -92,27 +112,27 @@ of 557,891.7 um2 (27,210 cells without ABC's buffers and the memories,
 1,606,673 um2, which both revisions keep (`flow/floorplan.tcl`,
 `FLOW_CORE_SIZE`).
 
-The targets of the specification and the measured results of both
-revisions are listed in the following table.
+The targets of the specification and the measured results of the three
+revisions are listed in the following table. The base figures are those
+of release 1.1 (run r19), whose layout release 1.2 rebuilds unchanged.
 
-| Target | Specification | Base revision | Final revision | Source |
-|---|---|---|---|---|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.263 ns | +0.198 ns | run r19, sign-off |
-| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.328 ns, TNS 0 | runs r15 to r19 |
-| Hold at every corner | slack >= 0 | +0.056 ns (fast) | +0.033 ns (fast) | run r19, sign-off |
-| Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | bench, workload run |
-| Throughput | 3 cycles per crossing | 3.000 | 3.000 | bench, workload run, compare_revisions |
-| Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells | synthesis, runs r11, r12 |
-| Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.07%, a missed estimate (open item 3) | runs r11, r12 |
-| Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | runs r11, r16 |
-| Global route overflow | 0 | 0 | 0 | runs r15 to r19 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | run r19, sign-off |
-| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +162 to +313 ps (slow) | +132 to +351 ps (slow) | run r19, clock_report.tcl |
-| Static IR drop | 3% per rail | 0.056% (ideal supply at every TopMetal2 pin), 0.093% fed at strap ends | 0.050% | run r19, sign-off, ir-study |
-| Power, workload run | -- | 8.33 mW (clock trees 2.77 mW) | 9.13 mW (clock trees 2.96 mW) | run r19, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
-| Scan chains | 7 on clk, 1 on ring_clk | 7 x 712 and 300 flops, all shift | 6 x 826, 821 and 300 flops, all shift | scan_shift_sim on the routed netlist |
+| Target | Specification | Base revision | Final (production) revision | Metal-change revision | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.263 ns | +0.382 ns | +0.379 ns | runs r19, r20, r21, sign-off |
+| Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.307 ns, TNS 0 | -- (not placed again) | runs r15 to r20 |
+| Hold at every corner | slack >= 0 | +0.056 ns (fast) | +0.046 ns (fast) | +0.045 ns | runs r19, r20, r21, sign-off |
+| Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | bench, workload run |
+| Throughput | 3 cycles per crossing | 3.000 | 3.000 | 3.000 | bench, workload run, compare_revisions |
+| Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells and 650 spare cells | 28,952 cells (resynthesized) | synthesis, runs r11, r12, r20 |
+| Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.88% with spares, a missed estimate (open item 4) | the same | runs r11, r20 |
+| Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | the same, base layers too (`[frozen]` check) | runs r11, r16, r21 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | the same | sign-off |
+| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +162 to +313 ps (slow) | +124 to +333 ps (slow) | the same tree | clock_report.tcl |
+| Static IR drop | 3% per rail | 0.056% (ideal supply at every TopMetal2 pin), 0.093% fed at strap ends | 0.068% | 0.067% | sign-off, ir-study |
+| Power, workload run | -- | 8.33 mW (clock trees 2.77 mW) | 9.74 mW (clock trees 3.33 mW) | 9.74 mW | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
+| Scan chains | 7 on clk, 1 on ring_clk | 7 x 712 and 300 flops, all shift | 6 x 833, 827 and 304 flops, all shift | the same, all shift | scan_shift_sim on the routed netlist |
 
 Closed: specification, interface datasheet, reference model, full RTL and
 its freeze, testbench, the choice of `PHI_CLUSTERS`, constraints for both
@@ -120,37 +140,57 @@ modes, the flow to GDS (clock trees of equal depth built by the flow,
 scan chains by clock group, memory clocks ahead of their read-data
 registers, a repair stage that times its own routed result on parasitics
 scaled as sign-off scales them, layouts that repeat in any folder, with a
-stage-by-stage comparison of two builds), both revisions' layouts in the
-frozen outline and their sign-off, the hand-off views of both
-revisions, the IR-drop study with supplies at the strap ends (runs
+stage-by-stage comparison of two builds), the three revisions' layouts in
+the frozen outline and their sign-off, the production revision's spare
+cells and metal revision field, the metal-only change as a scripted stage
+on the production database with its own sign-off and mask list, the
+hand-off views, the IR-drop study with supplies at the strap ends (runs
 r14 and r19), the integration and release notes, and the project's own
-checks (floorplan, clock report, scan shift, four-state, revision and
-abstract comparisons, closure report with clock power and insertion
-delay). `signoff/pending` is empty.
+checks (floorplan, clock report, scan shift, four-state, revision,
+abstract and mask comparisons, closure report with clock power and
+insertion delay). `signoff/pending` is empty.
 
 Open, with the best figure and what limits it:
 
-1. Clock power: 2.77 mW (base) and 2.96 mW (final) against the aims of
-   2.6 and 2.9 mW, after three attempts (run r19, section 7). The top
-   tree's last nodes and their nets take 0.77 mW at the full clock rate,
-   and the 158 gates with their clones 0.31 mW; smaller last nodes and
-   drivers widened the spread to 284 ps.
-2. Clock spread: 220 ps (base) and 216 ps (final) at the slow corner
-   against the aim of 150 ps (340 and 423 ps in release 1.0.1), after
-   three attempts (run r19, section 7). The tree stage trims on the global
-   route's parasitics, and the routed clock nets came out up to 110 ps
-   from them; a trim on the extracted wires moved too many cells when
-   legalized.
-3. The final revision fills 58.07% of the frozen outline by the plan's
-   own formula against its estimate of about 56%, and 74.59% of the core
-   once routed with the memories (75.78% in release 1.0.1). The
-   difference is the final drop's own logic (its 768 held strip bits), so
-   the outline stays as frozen and the floorplan check's band (51 to 57%)
-   is kept for the base.
-4. The layout repeats on this machine image: one set of tool binaries,
+1. Masks of the metal-only change: Via4 (18 vias) and Metal5 (20.1 um2 in
+   9 pieces) changed besides Metal1 to Metal4 and their vias, against the
+   aim of none (run r21). A net that is routed again loses the Metal5
+   pieces of its old route, and the detailed router takes Metal5 for some
+   new wires whatever the global route. Three attempts: Metal5 withheld
+   from the global route (Metal5 changed by 313 um2 before and 108 after),
+   connections kept off nets on Metal5 (87 um2, then 20 um2 with the
+   global route held to Metal4), and the detailed router held to Metal4
+   with the old nets' guides cleared, which left 9 routing violations
+   unsolved. Holding Metal5 needs the held nets fixed as special wiring
+   in a separate routing session, which is not done.
+2. Clock power: 2.77 mW (base) and 3.33 mW (final) against the aims of
+   2.6 and 2.9 mW (release 1.1's three attempts are in run r19, section
+   7). The final revision's 0.37 mW over release 1.1 is mostly the spare
+   flops' clock: they sit in 26 places, which adds ten ungated groups,
+   each with a driver and a leaf at the full clock rate (run r20).
+3. Clock spread: 220 ps (base) and 175 ps (final) at the slow corner
+   against the aim of 150 ps, after three attempts (run r19, section 7).
+   The tree stage trims on the global route's parasitics, and the routed
+   clock nets came out up to 110 ps from them.
+4. The final revision fills 58.88% of the frozen outline by the plan's
+   own formula with its spares (58.07% without) against its estimate of
+   about 56%, and 75.24% of the core once routed with the memories. The
+   outline stays as frozen, and the floorplan check's band (51 to 57%) is
+   kept for the base.
+5. The layout repeats on this machine image: one set of tool binaries,
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
+
+Weaknesses found and not mended: the spare flops are clocked all the
+time (item 2); the metal change's command-data buffers lie up to 285 um
+from the copies they tap, since the nearest free buffers were taken
+first; the read-back of `ack_data[8]` enters at an input with 0.63 ns of
+slack, the others at 1.4 to 2.0 ns; `scripts/compare_masks` can hang
+rather than fail if one of its worker processes is killed; the final
+revision's case generator can carry overflow-changing runs into its
+first strong crossing (the metal-change revision's generator skips a
+crossing number there), though its cases pass.
 
 Survivors of the mutant draws that no port-level test can show are
 explained here. The quality order treating an absent slot 0 as valid changes
@@ -162,8 +202,8 @@ release, when nothing can be outstanding.
 ## Test command
 
 The test command is `bash .ci/run` (also `make ci`). It runs these make
-targets in about six minutes: `model-test`, `check-cases`, `bench`,
-`mutants`, `coverage`, `four-state`, `final-bench`, `place` (synthesis,
+targets: `model-test`, `check-cases`, `bench`, `mutants`, `coverage`,
+`four-state`, `final-bench`, `metal-bench`, `place` (synthesis,
 floorplan, grid and placement), `check-floorplan`, `early` (`signoff run
 --early` on the placed database) and `scan-sim`, and ends with a line
 `N passed, N failed`.
@@ -174,23 +214,29 @@ the repair stage on the routed database, fill and GDS) and runs the
 sign-off command and the project's own checks (clock report, scan shift on
 the routed netlist, four-state run, floorplan check, final-revision
 bench); `make signoff-final` does the same for the final revision from
-`eco/final.patch` on a copy, in `build/final_flow`, without the floorplan
-check, whose utilization band is the base's. Every layout stage runs on
-8 threads, a count that the Makefile fixes, through `flow/run_stage`, which
-needs a private mount namespace (`unshare`, as root or with user
-namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place instead, and its
-layout may then follow the folder). With nothing else running, each in
-a clean clone, `make signoff` took 1,171 s (20 minutes) and `make
-signoff-final` 1,735 s (29 minutes) by the system clock (run r19,
-section 6); with release 1.0.1's flow they had taken 40 and 51 minutes.
-`SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the two
-targets run one after the other, since both remake the final revision's
-patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B` compares
-two run folders stage by stage and names the first stage that differs.
-`make handoff` then writes the hand-off views of both revisions (GDS, abstract
-LEF, Liberty, netlist and SPEF at three corners, evaluated SDC of both
-modes) into `build/flow/handoff` and `build/final_flow/handoff` and
-compares their abstracts. `make closure-report` measures hold cells,
+`eco/final.patch` on a copy, in `build/final_flow`, with its spare cells
+(`FLOW_SPARES=1`) and without the floorplan check, whose utilization band
+is the base's. `make signoff-metal` applies `eco/metal.patch` on top,
+copies the production revision's routed database into
+`build/metal_flow`, makes the change there (`flow/metal_eco.tcl`),
+finishes the GDS, synthesizes the changed RTL for equivalence, and runs
+the metal-change revision's sign-off, the clock report, the scan shift,
+the four-state run, the mask comparison and its bench. Every layout stage
+runs on 8 threads, a count that the Makefile fixes, through
+`flow/run_stage`, which needs a private mount namespace (`unshare`, as
+root or with user namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place
+instead, and its layout may then follow the folder). With nothing else
+running, release 1.1's `make signoff` took 1,171 s and `make
+signoff-final` 1,735 s in clean clones (run r19, section 6).
+`SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the
+three targets run one after the other, since each remakes the final
+revision's patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B`
+compares two run folders stage by stage and names the first stage that
+differs (`--metal` for two metal-change folders).
+`make handoff` then writes the hand-off views of the three revisions
+(GDS, abstract LEF, Liberty, netlist and SPEF at three corners, evaluated
+SDC of both modes) into `build/flow/handoff`, `build/final_flow/handoff`
+and `build/metal_flow/handoff` and compares their abstracts. `make closure-report` measures hold cells,
 clock arrivals and area by stage of a routed run folder, then, from the
 sign-off output in `CLOSURE_SIGNOFF`, the clock power by part, the
 insertion delay by clock group and the trees' shape
@@ -203,7 +249,7 @@ with supplies at the strap ends.
 The project needs the machine's `signoff` command (its sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang front end,
 Verilator, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`,
-for the clock picture), Python 3, `unshare` and `setarch`
+for the clock picture and the mask comparison), Python 3, `unshare` and `setarch`
 from util-linux, and the IHP SG13G2 PDK in `$PDK_ROOT`. Only SIGNOFF PASS
 from `signoff` counts as signed off.
 
@@ -221,7 +267,7 @@ from `signoff` counts as signed off.
 | `signoff/`     | sign-off configuration and locked limits |
 | `doc/`         | specification, interface datasheet, integration notes, design review |
 | `runs/`        | run table, run records, layout pictures |
-| `eco/`         | the final-revision patch and the script that applies it to a copy |
+| `eco/`         | the final-revision and metal-change patches and the script that applies them to a copy |
 
 The design is one flat level, so no hierarchical flat-timing script is
 needed.
