@@ -328,7 +328,7 @@ METAL_FLOW_DIR ?= build/metal_flow
 METAL_SIGNOFF  ?= build/signoff_metal
 
 $(METAL_FLOW_DIR)/metal.inputs: FORCE
-	$(call stamp,$@,flow/metal_eco.tcl flow/extract.tcl $(FLOW_SETUP))
+	$(call stamp,$@,flow/metal_eco.tcl flow/metal_route.tcl flow/extract.tcl $(FLOW_SETUP))
 
 $(METAL_FLOW_DIR)/metal_finish.inputs: FORCE
 	$(call stamp,$@,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP))

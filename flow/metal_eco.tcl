@@ -54,18 +54,11 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_key $net]
 }
 
-# The global route of the changed nets is held to Metal2 to Metal4, so
-# that Metal5 and its vias keep their masks where the detailed router
-# allows. The global router crashes when it removes an old wire on Metal5
-# from its grid, which the connections below avoid by keeping off nets on
-# Metal5. The detailed router keeps the full range: held to Metal4 it
-# stops on the old nets' guides (DRT-0155), and with those guides cleared
-# it left 9 violations unsolved in run r21.
-proc start_change {} {
-    set_routing_layers -signal $::signal_bottom_layer-Metal4
-    global_route -start_incremental
-}
-start_change
+# The changed nets are routed in a session of their own with every other
+# wire held (see "Routing the changed nets"). In run r21 the change was
+# routed here, incrementally: the detailed router then moved other nets'
+# wires and took Metal5, held to Metal4 it stopped on the old nets'
+# guides (DRT-0155), and with those guides cleared it left 9 violations.
 
 # ==========================================================================
 # Netlist helpers
@@ -145,6 +138,8 @@ proc find_register {pattern bit} {
 # A net that is routed again loses any wiring on Metal5, so a connection
 # is made where the signal's net stays below it: on the signal's own net
 # or on a copy of it behind buffers, the nearest with room for the pins.
+# A full net below Metal5 comes before a net on Metal5 with room, since
+# a spare buffer then takes the pins (attach, below).
 proc top_wired {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -195,7 +190,7 @@ proc pin_distance {net location} {
 proc signal_net {net location count purpose} {
     set best NULL
     set best_distance 0
-    foreach {full on_top} {0 0 0 1 1 0 1 1} {
+    foreach {full on_top} {0 0 1 0 0 1 1 1} {
         foreach copy [copies $net] {
             if {[top_wired $copy] != $on_top} continue
             if {([load_count $copy] + $count > $::max_fanout) != $full} continue
@@ -594,15 +589,21 @@ proc net_keys {} {
     return $keys
 }
 
-# Each round routes the nets changed since the last one
+# Each round routes the nets changed since the last one, in a session of
+# its own that holds every other wire (flow/metal_route.tcl), and takes
+# their new wiring back.
 proc route_changes {stage} {
     check_cells
+    set block [ord::get_db_block]
     set rerouted {}
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set name [$net getName]
         if {[dict exists $::nets_before $name] && [dict get $::nets_before $name] eq [net_key $net]} continue
         set wire [$net getWire]
+        if {[top_wired $net]} {
+            log_change "$name loses its Metal5 wiring"
+        }
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
@@ -611,16 +612,103 @@ proc route_changes {stage} {
     log_change "[llength $rerouted] nets routed again: [lsort $rerouted]"
     lappend ::rerouted_nets {*}$rerouted
 
-    global_route -end_incremental \
-        -congestion_report_file $::report_dir/${stage}_congestion.rpt \
-        -verbose
-    set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer
-    detailed_route -droute_end_iter 64 -verbose 1 \
-        -output_drc $::report_dir/${stage}_drc.rpt \
-        -output_maze $::report_dir/${stage}_maze.log
+    # A routing violation against a held net's wire takes that net into
+    # the change too, unless its wire reaches Metal5, for up to two more
+    # sessions.
+    for {set session 1} {1} {incr session} {
+        write_def $::flow_dir/${stage}_patched.def
+        set stream [open $::flow_dir/${stage}_nets.txt w]
+        puts $stream [join [lsort $rerouted] \n]
+        close $stream
+        set ::env(FLOW_METAL_ROUTE_STAGE) $stage
+        exec openroad -exit -no_init [file join $::project_root flow metal_route.tcl] \
+            >& $::flow_dir/${stage}_route_$session.log
+        set ::route_release {}
+        source $::flow_dir/${stage}_wires.tcl
+        log_change "routing session $session: $::route_violations violations left"
+        if {![llength $::route_release] || $session == 3} break
+        foreach name $::route_release {
+            log_change "$name routed again: a violation against its wire"
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+            lappend rerouted $name
+            lappend ::rerouted_nets $name
+        }
+    }
+    load_wires $::flow_dir/${stage}_wires.tcl
+
     check_antennas -report_file $::report_dir/${stage}_antennas.rpt
     check_cells
     set ::nets_before [net_keys]
+}
+
+# The routing session's wire operations, encoded again on each net. A
+# junction names the point id of the routing session's wire, which maps to
+# the id that the encoder gives the same point here.
+proc load_wires {file} {
+    set ::routed_wires [dict create]
+    source $file
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    dict for {name ops} $::routed_wires {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+            error "metal eco: routed net $name is missing or still wired"
+        }
+        if {![llength $ops]} {
+            log_change "$name has a single pin and no wire"
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        set ids [dict create]
+        foreach op $ops {
+            set args [lrange $op 1 end]
+            switch -- [lindex $op 0] {
+                path {
+                    lassign $args layer type
+                    $encoder newPath [$tech findLayer $layer] $type
+                }
+                junction {
+                    lassign $args junction layer type
+                    $encoder newPath [dict get $ids $junction] $type
+                }
+                point {
+                    lassign $args x y id
+                    dict set ids $id [$encoder addPoint $x $y]
+                }
+                point_ext {
+                    lassign $args x y ext id
+                    dict set ids $id [$encoder addPoint $x $y $ext]
+                }
+                tech_via - via {
+                    lassign $args via id
+                    if {[lindex $op 0] eq "via"} {
+                        set object [$block findVia $via]
+                        set add addVia
+                    } else {
+                        set object [$tech findVia $via]
+                        set add addTechVia
+                    }
+                    if {$object eq "NULL"} {
+                        error "metal eco: no via $via for $name"
+                    }
+                    dict set ids $id [$encoder $add $object]
+                }
+                rect {
+                    $encoder addRect {*}$args
+                }
+                iterm {
+                    lassign $args inst pin
+                    $encoder addITerm [[$block findInst $inst] findITerm $pin]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $args 0]]
+                }
+            }
+        }
+        $encoder end
+    }
+    log_change "wiring of [dict size $::routed_wires] nets taken from the routing session"
 }
 
 # Gate pins that break an antenna rule, from check_antennas' report
@@ -649,7 +737,6 @@ set last_stage 6_metal
 for {set round 1} {$round <= 3} {incr round} {
     set victims [antenna_pins $report_dir/${last_stage}_antennas.rpt]
     if {![llength $victims]} break
-    start_change
     foreach name $victims {
         regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
         set inst [$block findInst $inst_name]
@@ -689,7 +776,6 @@ for {set round 1} {1} {incr round} {
     log_change [format "round %d: setup %.3f ns, hold %.3f ns on the extracted wires" $round $setup_slack $hold_slack]
     if {$hold_slack >= $hold_margin || $round > 2} break
 
-    start_change
     set endpoints {}
     foreach pin [get_pins -hierarchical */D] {
         set slack [get_property $pin slack_min]
