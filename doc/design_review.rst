@@ -337,10 +337,40 @@ brought the findings in the following table.
      - run r21; sign-off antenna check of the metal-change revision
    * - M6
      - A net that is routed again loses its Metal5 pieces, and the
-       detailed router takes Metal5 for new wires whatever the global
-       route, so the change touches Metal5 and Via4.
+       detailed router, working on the whole database, moved other nets'
+       wires and took Metal5 for new ones, so the change touched Metal5
+       (20.1 um2) and Via4 (18 vias) in run r21.
      - minor
-     - Connections keep off nets on Metal5 and the global route of the
-       change stays on Metal2 to Metal4; Metal5 and Via4 still change
-       (open, with three attempts recorded).
-     - run r21; ``scripts/compare_masks``
+     - The change is routed in a session of its own in which every other
+       wire is held as special wiring and the new wires stay on Metal1 to
+       Metal4, and connections prefer copies of a signal below Metal5
+       (run r22). Metal5 still changes by the one link of
+       ``previous_select[2]``, a net on Metal5 that the change must
+       touch (open).
+     - run r22; ``scripts/compare_masks``
+   * - M7
+     - The database's wire path iterator passes over the router's
+       patches, so held wiring built from it alone would have left the
+       patches out of the routing session.
+     - moderate
+     - The patches are read from the wire's operations and held too.
+     - sign-off routing and LVS checks of the metal-change revision
+   * - M8
+     - Keeping the Metal5 wire of a net that only gains pins and joining
+       the new pins to it failed: the global router passes over a net
+       with special wiring, the detailed router does not see a routable
+       net's own special boxes, and a new branch that meets the old wire
+       only by overlap left overlapping vias and an open extraction.
+     - minor
+     - Not mended; such a net is routed again whole (run r22, attempts
+       7 to 12).
+     - sign-off routing, LVS and parasitics checks, which failed on the
+       attempts
+   * - M9
+     - The routing session's own check leaves one Metal2 spacing marker
+       between ``eco_ack_8_term`` and the held net ``u_config/_1115_``,
+       which the detailed router could not clear in three sessions.
+     - minor
+     - None: sign-off's routing check and the kit's rule deck on the
+       merged layout report nothing there.
+     - sign-off routing and drc checks of the metal-change revision

@@ -10,14 +10,20 @@ Bagan-RCM Release 1.2 Notes
 1 Release
 =========
 
-Release 1.2 of Bagan-RCM is the commit that adds this record. It makes the
-final revision, which goes to masks, ready for a change on metal alone,
-and carries one out on it as a third revision. The base revision is that
+Release 1.2 of Bagan-RCM is built from commit ``3a22beb``, whose design,
+flow and sign-off files the commit of this record keeps unchanged; it
+adds only records and documents. It makes the final revision, which goes
+to masks, ready for a change on metal alone, and carries one out on it as
+a third revision. A clean clone of ``3a22beb`` rebuilt the production and
+metal-change revisions, each to SIGNOFF PASS with ``--release``; the
+second clean clone, with the base revision, is still to run (run r22,
+section 5). The base revision is that
 of release 1.1 (commit ``752e035``), built by the same code paths. The
 production revision carries 26 groups of spare cells and a metal
 revision field in ``ID`` (run r20). The metal-change revision is made
 from the production revision's routed database by a scripted stage that
-reconnects spare cells and routes the touched nets again (run r21).
+reconnects spare cells and routes the touched nets again in a session of
+its own, with every other wire held (runs r21 and r22).
 
 2 Revisions
 ===========
@@ -72,16 +78,19 @@ the production revision's standard-cell area of 686,745 um2.
 4 The metal-only change
 =======================
 
-``flow/metal_eco.tcl`` takes 47 spare cells: six flops and their
+``flow/metal_eco.tcl`` takes 46 spare cells: six flops and their
 multiplexers for ``CONTROL[13:8]``, six buffers on the command data, six
 AOI21 and six inverters for the read-back, six NAND2, two NAND3 and five
-buffers for the two eta enables, three more fanout buffers and one
-antenna diode. It moves ``ID`` bit 4 to the tie-high spare beside its tie cell
-and 27 gate pins to the new eta enables, routes 111 nets again and adds,
-moves or resizes no cell. The masks that changed, from
-``scripts/compare_masks``, are Metal1, Via1, Metal2, Via2, Metal3, Via3
-and Metal4, and also Via4 (18 vias) and Metal5 (20.1 um2), where the
-aim was none (section 6).
+buffers for the two eta enables, and three more fanout buffers. It moves
+``ID`` bit 4 to the tie-high spare beside its tie cell and 27 gate pins
+to the new eta enables, and adds, moves or resizes no cell. It routes 120
+nets again (109 whose pins changed, and 11 whose held wires stood in the
+way of the new ones) in a session of its own (``flow/metal_route.tcl``)
+that holds every other wire as special wiring and keeps the new wires on
+Metal1 to Metal4. The masks that changed, from ``scripts/compare_masks``,
+are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, and also Via4 (2
+vias) and Metal5 (3.99 um2 in one piece), where the aim was none
+(section 6).
 
 5 Figures
 =========
@@ -90,9 +99,9 @@ The measured figures of the three revisions are listed in the following
 table, against the specification's targets.
 
 ==============================================  ====================  ==================  ==================  ==================
-Target                                          Specification         Base (run r19)      Final (run r20)     Metal (run r21)
+Target                                          Specification         Base (run r19)      Final (run r20)     Metal (run r22)
 ==============================================  ====================  ==================  ==================  ==================
-Setup at the slow corner                        slack >= 0            +0.263 ns           +0.382 ns           +0.379 ns
+Setup at the slow corner                        slack >= 0            +0.263 ns           +0.382 ns           +0.381 ns
 Hold at every corner                            slack >= 0            +0.056 ns           +0.046 ns           +0.045 ns
 Latency, last strip to last match word          at most 12 cycles     10 cycles           10 cycles           10 cycles
 Throughput                                      3 cycles a crossing   3.000               3.000               3.000
@@ -112,10 +121,11 @@ Power, workload run                             --                    8.33 mW   
 ``signoff/pending`` is empty. The following figures missed an aim or an
 estimate, and none is a target of the specification.
 
-- The metal-only change touches Via4 and Metal5 (18 vias, 20.1 um2 in 9
-  pieces). A net that is routed again loses its old Metal5 pieces, and
-  the detailed router takes Metal5 for some new wires whatever the
-  global route. Three attempts are recorded in run r21.
+- The metal-only change touches Via4 and Metal5 (2 vias, 3.99 um2 in one
+  piece): the Metal5 link of ``previous_select[2]``, which the change
+  must connect to and which is routed again whole. Keeping that wire and
+  joining the new pins to it failed in six attempts (run r22); run r21's
+  three attempts had left 20.1 um2 in 9 pieces and 18 vias.
 - Clock power is 2.77 mW (base) and 3.33 mW (final), against aims of 2.6
   and 2.9 mW. The spare flops' ten ungated clock groups take most of the
   0.37 mW over release 1.1.

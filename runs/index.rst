@@ -36,6 +36,7 @@ r18    3, final      sign-off, clean     +0.158     0          +0.002     0     
 r19    3, final      sign-off, clean     +0.263     0          +0.056     0         0      608,252
 r20    final         sign-off            +0.382     0          +0.046     0         0      686,745
 r21    metal change  sign-off            +0.379     0          +0.045     --        0      686,745
+r22    metal change  sign-off, clean     +0.381     0          +0.045     --        0      686,745
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -70,3 +71,7 @@ revision, mends the spare plan after run r21's first attempts, and signs
 the production revision off; its row gives that revision. Run r21 makes
 the metal-only change on run r20's routed database; its row gives the
 metal-change revision, whose global route covers only the changed nets.
+Run r22 routes the same change in a session of its own with every other
+wire held, and rebuilds the production and metal-change revisions from
+clean clones for release 1.2; its row gives the metal-change revision of
+the release.

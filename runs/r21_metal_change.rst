@@ -190,7 +190,8 @@ section 2 and one with the detailed router held to Metal4, which stops
 on the old nets' guides (DRT-0155) and, with those guides cleared, left
 9 routing violations after 14 iterations. Holding whole masks needs the
 other nets made special wiring in a separate routing session, which was
-not done.
+not done here; run r22 does it, and its layout replaces this one as the
+metal-change revision of release 1.2.
 
 5 Not checked
 =============

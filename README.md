@@ -19,11 +19,22 @@ table are in `runs/`.
 
 ## Status
 
-**Release 1.2** makes the final revision, the one that goes to masks,
-ready for a metal-only change, and carries one out on it (runs r20 and
-r21). Its figures come from the layouts of runs r20 and r21, built from
-the files of the commit that adds this record (`runs/signoff.csv`); the
-release's rebuild from clean clones is still to run.
+**Release 1.2** (candidate, commit `3a22beb`) makes the final revision,
+the one that goes to masks, ready for a metal-only change, and carries
+one out on it (runs r20 to r22). Its figures come from clean clones of
+`3a22beb`; this commit adds only records and documents. A first clone in
+`/tmp` rebuilt the production and metal-change revisions, and each gave
+SIGNOFF PASS with `--release` (30 checks passed; lock, rebuilt, levels
+and faults not applicable, since these revisions run from patched copies
+without the locked limits beside them). Its production layout matches
+the development build stage by stage (all 14 layout stages; the netlist
+differs only in its source-path attributes, since the development build
+folder is a link), and its metal-change stage matches the development
+build's. `bash .ci/run` passed from a clean clone with an empty `HOME`
+(12 passed, 0 failed, 554 s, with the first clone building beside it).
+The second clone's rebuild, in a folder of another path and parent, with
+the base revision and the time of each `make` target alone, is still to
+run (run r22, section 5).
 
 - **Production revision with spares** (the final revision, re-signed
   off). 26 spare groups of 25 kit cells (two scan flops with reset, two
@@ -43,17 +54,26 @@ release's rebuild from clean clones is still to run.
   layer's 32 eta strips, bits 5:0 now for the 96 phi strips only, and
   `ID` reads `32'h5243_4D12`. `flow/metal_eco.tcl` (`make
   metal-finish`) makes the change on the production revision's routed
-  database with 47 spare cells and the revision tie: no cell added,
-  moved or resized, 27 gate pins moved, 111 nets routed again. Its
-  sign-off holds the base layers, ports, pins, pin order and outline to
-  the production database (`[frozen]`), and equivalence is proved
-  against the resynthesized changed RTL. Four attempts on the way and
-  the feasibility map are in `runs/r21_metal_change.rst`.
+  database with 46 spare cells and the revision tie: no cell added,
+  moved or resized, 27 gate pins moved, 120 nets routed again (109
+  changed and 11 whose held wires stood in the way). The changed nets
+  are routed in a session of their own (`flow/metal_route.tcl`) in which
+  every other wire is held as special wiring and new wires stay on
+  Metal1 to Metal4. Its sign-off holds the base layers, ports, pins, pin
+  order and outline to the production database (`[frozen]`), and
+  equivalence is proved against the resynthesized changed RTL. The
+  feasibility map and the first six attempts are in
+  `runs/r21_metal_change.rst`, the held routing and seven more attempts
+  in `runs/r22_metal_held.rst`.
 - **Masks changed** (`scripts/compare_masks`, layer by layer between
   the two GDS files): Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
-  and also **Via4 and Metal5** (18 vias and 20.1 um2 in 9 pieces), which
-  misses the aim of Metal1 to Metal4 and their vias only (open item 1).
-  No base layer, TopVia or TopMetal changed.
+  and also **Via4 and Metal5** (2 vias and 3.99 um2 in one piece), which
+  misses the aim of Metal1 to Metal4 and their vias only (open item 1):
+  the one Metal5 link of `previous_select[2]`, a net that the change
+  must touch and that is routed again whole. Run r21's layout of the same
+  change, routed on the whole database, changed Metal5 by 20.1 um2 in 9
+  pieces and Via4 by 18 vias. No base
+  layer, TopVia or TopMetal changed.
 
 The base revision is unchanged: its flow code paths are those of
 release 1.1 (the spares are added only where `FLOW_SPARES` is 1, which
@@ -64,9 +84,9 @@ The production revision and the metal-change revision against release
 (slow corner for setup, fast for hold, typical for power) and
 `make closure-report` on the same layouts.
 
-| Figure | 1.1 final, run r19 | 1.2 production, run r20 | 1.2 metal change, run r21 |
+| Figure | 1.1 final, run r19 | 1.2 production, runs r20 and r22 | 1.2 metal change, run r22 |
 |---|---|---|---|
-| Setup slack | +0.198 ns | +0.382 ns | +0.379 ns |
+| Setup slack | +0.198 ns | +0.382 ns | +0.381 ns |
 | Hold slack (aim +0.010 ns) | +0.033 ns | +0.046 ns | +0.045 ns |
 | clk spread (aim 150 ps) | 216 ps | 175 ps | 175 ps |
 | Clock power (aim 2.9 mW) | 2.96 mW | 3.33 mW | 3.33 mW |
@@ -118,16 +138,16 @@ of release 1.1 (run r19), whose layout release 1.2 rebuilds unchanged.
 
 | Target | Specification | Base revision | Final (production) revision | Metal-change revision | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.263 ns | +0.382 ns | +0.379 ns | runs r19, r20, r21, sign-off |
+| Core clock, setup at slow corner | 8.3167 ns, slack >= 0 | +0.263 ns | +0.382 ns | +0.381 ns | runs r19, r20, r22, sign-off |
 | Placed timing before routing | WNS no worse than -0.42 ns | +0.374 ns, TNS 0 | +0.307 ns, TNS 0 | -- (not placed again) | runs r15 to r20 |
-| Hold at every corner | slack >= 0 | +0.056 ns (fast) | +0.046 ns (fast) | +0.045 ns | runs r19, r20, r21, sign-off |
+| Hold at every corner | slack >= 0 | +0.056 ns (fast) | +0.046 ns (fast) | +0.045 ns (fast) | runs r19, r20, r22, sign-off |
 | Latency, last strip to last match word | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | bench, workload run |
 | Throughput | 3 cycles per crossing | 3.000 | 3.000 | 3.000 | bench, workload run, compare_revisions |
 | Size | about 29,000 cells | 27,210 cells (PHI_CLUSTERS = 3) | 28,956 cells and 650 spare cells | 28,952 cells (resynthesized) | synthesis, runs r11, r12, r20 |
 | Utilization (own formula) | 52% at RTL freeze, final near 56% | 52.13% | 58.88% with spares, a missed estimate (open item 4) | the same | runs r11, r20 |
-| Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | the same, base layers too (`[frozen]` check) | runs r11, r16, r21 |
+| Outline | near 1.4:1 | core 1,473.60 x 1,050.84 um, die 1,496.64 x 1,073.52 um (1,606,673 um2) | the same, pins and pin order too (`[frozen]` check) | the same, base layers too (`[frozen]` check) | runs r11, r16, r22 |
 | DRC, LVS, antennas | clean | 0 DRC, LVS match, 0 antenna faults | the same | the same | sign-off |
-| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +162 to +313 ps (slow) | +124 to +333 ps (slow) | the same tree | clock_report.tcl |
+| Clock skew at each SRAM, register minus memory | -100 to +400 ps | +162 to +313 ps (slow) | +124 to +333 ps (slow) | +124 to +333 ps (slow) | clock_report.tcl |
 | Static IR drop | 3% per rail | 0.056% (ideal supply at every TopMetal2 pin), 0.093% fed at strap ends | 0.068% | 0.067% | sign-off, ir-study |
 | Power, workload run | -- | 8.33 mW (clock trees 2.77 mW) | 9.74 mW (clock trees 3.33 mW) | 9.74 mW | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
@@ -152,17 +172,22 @@ insertion delay). `signoff/pending` is empty.
 
 Open, with the best figure and what limits it:
 
-1. Masks of the metal-only change: Via4 (18 vias) and Metal5 (20.1 um2 in
-   9 pieces) changed besides Metal1 to Metal4 and their vias, against the
-   aim of none (run r21). A net that is routed again loses the Metal5
-   pieces of its old route, and the detailed router takes Metal5 for some
-   new wires whatever the global route. Three attempts: Metal5 withheld
-   from the global route (Metal5 changed by 313 um2 before and 108 after),
-   connections kept off nets on Metal5 (87 um2, then 20 um2 with the
-   global route held to Metal4), and the detailed router held to Metal4
-   with the old nets' guides cleared, which left 9 routing violations
-   unsolved. Holding Metal5 needs the held nets fixed as special wiring
-   in a separate routing session, which is not done.
+1. Masks of the metal-only change: Via4 (2 vias) and Metal5 (3.99 um2 in
+   one piece) changed besides Metal1 to Metal4 and their vias, against
+   the aim of none (run r22). The piece is the Metal5 link of
+   `previous_select[2]` (the register's scan link to `frame_open`): the
+   eta enables of select 2 need that signal, the register has no copy,
+   and a net whose pins change is routed again whole. Attempts: Metal5
+   withheld from the global route and connections kept off nets on
+   Metal5 (run r21: 313, 108, 87 and 20.1 um2), the detailed router held
+   to Metal4 on the routed database (9 violations unsolved), every other
+   wire held in a routing session of its own (run r22: 3.99 um2), and
+   six ways of keeping the old wire of `previous_select[2]` and joining
+   the new pins to it (run r22, attempts 7 to 12: the routers do not see
+   a net's own held wire, and a branch that meets the old wire only by
+   overlap leaves overlapping vias and an open extraction). Meeting the
+   aim needs the old wire's encoding opened at a point and the new
+   branch started from it, which the stage does not do.
 2. Clock power: 2.77 mW (base) and 3.33 mW (final) against the aims of
    2.6 and 2.9 mW (release 1.1's three attempts are in run r19, section
    7). The final revision's 0.37 mW over release 1.1 is mostly the spare
@@ -186,11 +211,17 @@ Weaknesses found and not mended: the spare flops are clocked all the
 time (item 2); the metal change's command-data buffers lie up to 285 um
 from the copies they tap, since the nearest free buffers were taken
 first; the read-back of `ack_data[8]` enters at an input with 0.63 ns of
-slack, the others at 1.4 to 2.0 ns; `scripts/compare_masks` can hang
-rather than fail if one of its worker processes is killed; the final
-revision's case generator can carry overflow-changing runs into its
-first strong crossing (the metal-change revision's generator skips a
-crossing number there), though its cases pass.
+slack, the others at 1.4 to 2.0 ns; the metal change's routing session
+leaves one Metal2 spacing marker of its own check between
+`eco_ack_8_term` and a held net, which sign-off's routing and drc checks
+of the finished layout do not report (run r22, section 4); the routing
+session's DEF round trip of the held wires is checked only through
+sign-off's routing, drc and LVS checks of the finished layout;
+`scripts/compare_masks` can hang rather than fail if one of its worker
+processes is killed; the final revision's case generator can carry
+overflow-changing runs into its first strong crossing (the metal-change
+revision's generator skips a crossing number there), though its cases
+pass.
 
 Survivors of the mutant draws that no port-level test can show are
 explained here. The quality order treating an absent slot 0 as valid changes
