@@ -15,8 +15,11 @@ flow and sign-off files the commit of this record keeps unchanged; it
 adds only records and documents. It makes the final revision, which goes
 to masks, ready for a change on metal alone, and carries one out on it as
 a third revision. A clean clone of ``3a22beb`` rebuilt the production and
-metal-change revisions, each to SIGNOFF PASS with ``--release``; the
-second clean clone, with the base revision, is still to run (run r22,
+metal-change revisions, each to SIGNOFF PASS with ``--release``, and a
+second clean clone in a folder of another path and parent rebuilt the
+base revision to SIGNOFF PASS with ``--release``, identical stage by
+stage to a clean build of release 1.1; that clone's production and
+metal-change revisions are still running at this record (run r22,
 section 5). The base revision is that
 of release 1.1 (commit ``752e035``), built by the same code paths. The
 production revision carries 26 groups of spare cells and a metal

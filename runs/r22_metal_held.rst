@@ -181,34 +181,62 @@ The new wires take no Metal5, and no other net's wire moves.
 5 Release rebuild
 =================
 
-The release is built from commit ``3a22beb``. The rebuilds from clean
-clones of it are listed in the following table.
+The release is built from commit ``3a22beb``. Two clean clones of it, in
+folders of different paths and parents, rebuild the revisions, and a
+clean clone of ``752e035`` (release 1.1) rebuilt the base revision for
+comparison. The rebuilds are listed in the following table; every
+sign-off target ran with ``SIGNOFF_FLAGS=--release``.
 
-==================================  =============================================  ==========================
-Clone                               Targets, with ``SIGNOFF_FLAGS=--release``      Result
-==================================  =============================================  ==========================
-``/tmp/.../other_parent/cloneB``    ``make signoff-final`` (2,635 s), then         SIGNOFF PASS, 30 checks;
-                                    ``make signoff-metal`` (1,680 s)               SIGNOFF PASS, 30 checks
-==================================  =============================================  ==========================
+==================================  ==========================================  ===================================
+Clone                               Targets and times                           Result
+==================================  ==========================================  ===================================
+B, ``/tmp/.../other_parent/``       ``make signoff-final`` (5,752 s), then      SIGNOFF PASS, 30 checks;
+                                    ``make signoff-metal`` (2,648 s), beside    SIGNOFF PASS, 30 checks
+                                    the other runs of this table
+A, ``/var/cache/.../r12proof/``     ``make signoff`` (4,345 s), then ``make     SIGNOFF PASS, 30 checks (lock
+                                    signoff-final`` and ``make                  compared); the other two still
+                                    signoff-metal``, one after the other        running at this record
+1.1, ``/var/cache/.../rel11/``      ``make finish`` of ``752e035`` (3,990 s,    base layout for comparison
+                                    beside clone B)
+==================================  ==========================================  ===================================
 
-Both sign-offs have lock, rebuilt, levels and faults not applicable: the
-two revisions run from patched copies (``build/final/tree`` and
-``build/metal/tree``) that have no locked limits beside them. The project's
-checks in ``make signoff-metal`` passed (clock report, scan shift, four-state
-run, bench); the mask comparison reported Via4 and Metal5 as in section 4.
-The times were taken with the development checkout's metal-change stage
-and then the CI run (``bash .ci/run``: 12 passed, 0 failed, 554 s) beside
-them, so they are not times alone.
+Clone A's ``make signoff`` ran with nothing else on the machine. Its
+time is 3.7 times that of release 1.1's ``make signoff`` in run r19
+(1,171 s) for an identical layout, so the difference is the machine's,
+and the times of this table are not comparable with run r19's.
 
-``scripts/compare_stages`` found the clone's production revision the same
-as the development build's in all 14 layout stages; the synthesized
-netlists differ only in their source-path attributes, since the
-development build folder is a link to another path
-(``runs/r22_compare_final.txt``).
+The final and metal-change sign-offs have lock, rebuilt, levels and
+faults not applicable: the two revisions run from patched copies
+(``build/final/tree`` and ``build/metal/tree``) that have no locked
+limits beside them. The base sign-off compared the lock and had frozen,
+rebuilt, levels and faults not applicable. The project's checks in each
+target passed (clock report, scan shift on the routed netlist, four-state
+run, bench; in ``make signoff`` also the floorplan check), and clone B's
+mask comparison reported Via4 and Metal5 as in section 4. Clone B's
+metal-change figures equal those of section 4: setup +0.381 ns, hold
++0.045 ns at the fast corner, clock spread 175 ps, 119 nets re-routed by
+sign-off's count, power 9.74 mW.
 
-The second clean clone, in a folder of another path and parent, which
-adds the base revision and the time of each target alone, is still to
-run.
+The record rows of the metal-change revision in ``runs/signoff.csv`` are
+run r21's figures (setup +0.379 ns, hold +0.0448 ns); sign-off's record
+check with ``--release`` held this run's layouts to them within its
+tolerance, and they were not recorded again.
+
+``scripts/compare_stages`` found clone A's base revision equal to the
+clean build of ``752e035`` in all 14 stages, netlist, DEF and GDS
+included (``runs/r22_compare_base.txt``). The development checkout's
+production layout had matched clone B in all 14 layout stages
+(``runs/r22_compare_final.txt``; the netlists differ only in their
+source-path attributes, since that build folder was a link to another
+path).
+
+``bash .ci/run`` passed from a clean clone of ``3a22beb`` with an empty
+``HOME`` (12 passed, 0 failed, 971 s, with clone B building beside it).
+
+Still to come from clone A at this record: the production and
+metal-change sign-offs with their times alone, their stage comparison
+with clone B, and ``make handoff`` (the three revisions' views and the
+abstract comparison).
 
 6 Not checked
 =============
@@ -222,5 +250,6 @@ finished layout, which passed. The layouts were built on one machine
 image only.
 
 The excerpts of this run are ``runs/r22_changes.txt``,
-``runs/r22_masks.txt``, ``runs/r22_compare_final.txt`` and the picture
+``runs/r22_masks.txt``, ``runs/r22_compare_final.txt``,
+``runs/r22_compare_base.txt`` and the picture
 ``runs/r22_final.png``.

@@ -22,19 +22,19 @@ table are in `runs/`.
 **Release 1.2** (candidate, commit `3a22beb`) makes the final revision,
 the one that goes to masks, ready for a metal-only change, and carries
 one out on it (runs r20 to r22). Its figures come from clean clones of
-`3a22beb`; this commit adds only records and documents. A first clone in
-`/tmp` rebuilt the production and metal-change revisions, and each gave
-SIGNOFF PASS with `--release` (30 checks passed; lock, rebuilt, levels
-and faults not applicable, since these revisions run from patched copies
-without the locked limits beside them). Its production layout matches
-the development build stage by stage (all 14 layout stages; the netlist
-differs only in its source-path attributes, since the development build
-folder is a link), and its metal-change stage matches the development
-build's. `bash .ci/run` passed from a clean clone with an empty `HOME`
-(12 passed, 0 failed, 554 s, with the first clone building beside it).
-The second clone's rebuild, in a folder of another path and parent, with
-the base revision and the time of each `make` target alone, is still to
-run (run r22, section 5).
+`3a22beb`; the commits after it add only records and documents. Clone B
+(under `/tmp`) rebuilt the production and metal-change revisions, and
+each gave SIGNOFF PASS with `--release` (30 checks passed; lock, rebuilt,
+levels and faults not applicable, since these revisions run from patched
+copies without the locked limits beside them). Clone A (under
+`/var/cache`, another path and parent) rebuilt the base revision alone on
+the machine in 4,345 s with SIGNOFF PASS with `--release` (30 checks
+passed, the lock compared), and its layout equals a clean build of
+release 1.1 (`752e035`) in all 14 stages (`runs/r22_compare_base.txt`).
+`bash .ci/run` passed from a clean clone with an empty `HOME` (12 passed,
+0 failed, 971 s, with clone B building beside it). Clone A's production
+and metal-change revisions, their comparison with clone B's and the
+hand-off views are still running at this commit (run r22, section 5).
 
 - **Production revision with spares** (the final revision, re-signed
   off). 26 spare groups of 25 kit cells (two scan flops with reset, two
@@ -258,7 +258,9 @@ runs on 8 threads, a count that the Makefile fixes, through
 root or with user namespaces; `FLOW_FIXED_VIEW=0` runs a stage in place
 instead, and its layout may then follow the folder). With nothing else
 running, release 1.1's `make signoff` took 1,171 s and `make
-signoff-final` 1,735 s in clean clones (run r19, section 6).
+signoff-final` 1,735 s in clean clones (run r19, section 6); on the
+slower machine image of run r22, release 1.2's `make signoff` took 4,345 s
+alone in a clean clone (run r22, section 5).
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the
 three targets run one after the other, since each remakes the final
 revision's patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B`
