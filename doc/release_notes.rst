@@ -18,9 +18,9 @@ a third revision. A clean clone of ``3a22beb`` rebuilt the production and
 metal-change revisions, each to SIGNOFF PASS with ``--release``, and a
 second clean clone in a folder of another path and parent rebuilt the
 base revision to SIGNOFF PASS with ``--release``, identical stage by
-stage to a clean build of release 1.1; that clone's production and
-metal-change revisions are still running at this record (run r22,
-section 5). The base revision is that
+stage to a clean build of release 1.1, and its production revision to
+SIGNOFF PASS with ``--release``; its metal-change revision is still
+running at this record (run r22, section 5). The base revision is that
 of release 1.1 (commit ``752e035``), built by the same code paths. The
 production revision carries 26 groups of spare cells and a metal
 revision field in ``ID`` (run r20). The metal-change revision is made

@@ -194,14 +194,17 @@ B, ``/tmp/.../other_parent/``       ``make signoff-final`` (5,752 s), then      
                                     ``make signoff-metal`` (2,648 s), beside    SIGNOFF PASS, 30 checks
                                     the other runs of this table
 A, ``/var/cache/.../r12proof/``     ``make signoff`` (4,345 s), then ``make     SIGNOFF PASS, 30 checks (lock
-                                    signoff-final`` and ``make                  compared); the other two still
-                                    signoff-metal``, one after the other        running at this record
+                                    signoff-final`` (5,546 s), then ``make      compared); SIGNOFF PASS, 30
+                                    signoff-metal``, one after the other        checks; the third still running
+                                                                                at this record
 1.1, ``/var/cache/.../rel11/``      ``make finish`` of ``752e035`` (3,990 s,    base layout for comparison
                                     beside clone B)
 ==================================  ==========================================  ===================================
 
-Clone A's ``make signoff`` ran with nothing else on the machine. Its
-time is 3.7 times that of release 1.1's ``make signoff`` in run r19
+Clone A's targets ran with nothing else on the machine, but for the
+stage dumps of ``scripts/compare_stages`` and the base revision's
+hand-off views, one session at a time, in the first 9 minutes of ``make
+signoff-final``. The time of ``make signoff`` is 3.7 times that of release 1.1's ``make signoff`` in run r19
 (1,171 s) for an identical layout, so the difference is the machine's,
 and the times of this table are not comparable with run r19's.
 
@@ -233,9 +236,9 @@ path).
 ``bash .ci/run`` passed from a clean clone of ``3a22beb`` with an empty
 ``HOME`` (12 passed, 0 failed, 971 s, with clone B building beside it).
 
-Still to come from clone A at this record: the production and
-metal-change sign-offs with their times alone, their stage comparison
-with clone B, and ``make handoff`` (the three revisions' views and the
+Still to come from clone A at this record: the metal-change sign-off
+with its time, the stage comparison of both revisions with clone B, and
+``make handoff`` (the three revisions' views and the
 abstract comparison).
 
 6 Not checked

@@ -33,7 +33,8 @@ passed, the lock compared), and its layout equals a clean build of
 release 1.1 (`752e035`) in all 14 stages (`runs/r22_compare_base.txt`).
 `bash .ci/run` passed from a clean clone with an empty `HOME` (12 passed,
 0 failed, 971 s, with clone B building beside it). Clone A's production
-and metal-change revisions, their comparison with clone B's and the
+revision gave SIGNOFF PASS with `--release` (30 checks, 5,546 s); its
+metal-change revision, the stage comparison with clone B and the
 hand-off views are still running at this commit (run r22, section 5).
 
 - **Production revision with spares** (the final revision, re-signed
