@@ -18,9 +18,11 @@ a third revision. A clean clone of ``3a22beb`` rebuilt the production and
 metal-change revisions, each to SIGNOFF PASS with ``--release``, and a
 second clean clone in a folder of another path and parent rebuilt the
 base revision to SIGNOFF PASS with ``--release``, identical stage by
-stage to a clean build of release 1.1, and its production revision to
-SIGNOFF PASS with ``--release``; its metal-change revision is still
-running at this record (run r22, section 5). The base revision is that
+stage to a clean build of release 1.1, and its production and
+metal-change revisions to SIGNOFF PASS with ``--release``, equal to the
+first clone's in every stage (run r22, section 5). The hand-off views of
+the production and metal-change revisions were not written in that run
+(section 6). The base revision is that
 of release 1.1 (commit ``752e035``), built by the same code paths. The
 production revision carries 26 groups of spare cells and a metal
 revision field in ``ID`` (run r20). The metal-change revision is made
@@ -138,6 +140,10 @@ estimate, and none is a target of the specification.
   against the plan's estimate of about 56%.
 - The layouts repeat on this machine image (one set of tool binaries, one
   kernel, 8 threads).
+- ``make handoff`` was not completed for this release: ``make -j3
+  handoff`` failed on input stamps that its recursive makes rewrite side
+  by side, and only the base revision's views were written. It must run
+  without ``-j``.
 
 The parent-level grid, flat timing across the boundary and the chip's
 fill and density are the parent level's work (``doc/integration.rst``).

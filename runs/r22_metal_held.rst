@@ -195,8 +195,8 @@ B, ``/tmp/.../other_parent/``       ``make signoff-final`` (5,752 s), then      
                                     the other runs of this table
 A, ``/var/cache/.../r12proof/``     ``make signoff`` (4,345 s), then ``make     SIGNOFF PASS, 30 checks (lock
                                     signoff-final`` (5,546 s), then ``make      compared); SIGNOFF PASS, 30
-                                    signoff-metal``, one after the other        checks; the third still running
-                                                                                at this record
+                                    signoff-metal`` (2,995 s), one after the    checks; SIGNOFF PASS, 30 checks
+                                    other
 1.1, ``/var/cache/.../rel11/``      ``make finish`` of ``752e035`` (3,990 s,    base layout for comparison
                                     beside clone B)
 ==================================  ==========================================  ===================================
@@ -214,8 +214,8 @@ faults not applicable: the two revisions run from patched copies
 limits beside them. The base sign-off compared the lock and had frozen,
 rebuilt, levels and faults not applicable. The project's checks in each
 target passed (clock report, scan shift on the routed netlist, four-state
-run, bench; in ``make signoff`` also the floorplan check), and clone B's
-mask comparison reported Via4 and Metal5 as in section 4. Clone B's
+run, bench; in ``make signoff`` also the floorplan check), and both
+clones' mask comparisons reported Via4 and Metal5 as in section 4. Clone B's
 metal-change figures equal those of section 4: setup +0.381 ns, hold
 +0.045 ns at the fast corner, clock spread 175 ps, 119 nets re-routed by
 sign-off's count, power 9.74 mW.
@@ -227,8 +227,11 @@ tolerance, and they were not recorded again.
 
 ``scripts/compare_stages`` found clone A's base revision equal to the
 clean build of ``752e035`` in all 14 stages, netlist, DEF and GDS
-included (``runs/r22_compare_base.txt``). The development checkout's
-production layout had matched clone B in all 14 layout stages
+included (``runs/r22_compare_base.txt``), and clone A's production and
+metal-change revisions equal to clone B's in all 14 and all 6 stages,
+the metal-change stage and the GDS included
+(``runs/r22_compare_clones.txt``). The development checkout's production
+layout had matched clone B in all 14 layout stages as well
 (``runs/r22_compare_final.txt``; the netlists differ only in their
 source-path attributes, since that build folder was a link to another
 path).
@@ -236,10 +239,19 @@ path).
 ``bash .ci/run`` passed from a clean clone of ``3a22beb`` with an empty
 ``HOME`` (12 passed, 0 failed, 971 s, with clone B building beside it).
 
-Still to come from clone A at this record: the metal-change sign-off
-with its time, the stage comparison of both revisions with clone B, and
-``make handoff`` (the three revisions' views and the
-abstract comparison).
+``make handoff`` was not completed for this release. Clone A's ``make
+views`` wrote the base revision's views (GDS, abstract LEF, Liberty,
+netlist and SPEF at three corners, one corner and mode a session, and the
+evaluated SDC of both modes). ``make -j3 handoff`` then stopped at once:
+its recursive makes of the final revision ran side by side and each
+rewrote the same input stamps in ``build/final_flow``
+(``synth.inputs.new``, ``grid.inputs.new``), so both failed. Run again
+without ``-j``, the target began to rebuild the final revision's layout
+from the grid stage, since the failed runs had left the grid stamp newer
+than its database, and it was stopped. The production and metal-change
+revisions' views, and the comparison of their abstracts, are therefore
+not part of this run; ``make handoff`` must run without ``-j`` from a
+clean build (open item in the README).
 
 6 Not checked
 =============
@@ -254,5 +266,6 @@ image only.
 
 The excerpts of this run are ``runs/r22_changes.txt``,
 ``runs/r22_masks.txt``, ``runs/r22_compare_final.txt``,
-``runs/r22_compare_base.txt`` and the picture
+``runs/r22_compare_base.txt``, ``runs/r22_compare_clones.txt`` and the
+picture
 ``runs/r22_final.png``.

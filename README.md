@@ -32,10 +32,14 @@ the machine in 4,345 s with SIGNOFF PASS with `--release` (30 checks
 passed, the lock compared), and its layout equals a clean build of
 release 1.1 (`752e035`) in all 14 stages (`runs/r22_compare_base.txt`).
 `bash .ci/run` passed from a clean clone with an empty `HOME` (12 passed,
-0 failed, 971 s, with clone B building beside it). Clone A's production
-revision gave SIGNOFF PASS with `--release` (30 checks, 5,546 s); its
-metal-change revision, the stage comparison with clone B and the
-hand-off views are still running at this commit (run r22, section 5).
+0 failed, 971 s, with clone B building beside it). Clone A then rebuilt
+the production revision (`make signoff-final`, 5,546 s) and the
+metal-change revision (`make signoff-metal`, 2,995 s), each to SIGNOFF
+PASS with `--release`, and both equal clone B's in every stage, the
+metal-change stage and GDS included (`runs/r22_compare_clones.txt`).
+The three times are alone on the machine, but for 9 minutes of light
+stage dumps beside `make signoff-final`. `make handoff` was not completed
+for release 1.2 (open item 6).
 
 - **Production revision with spares** (the final revision, re-signed
   off). 26 spare groups of 25 kit cells (two scan flops with reset, two
@@ -165,7 +169,7 @@ stage-by-stage comparison of two builds), the three revisions' layouts in
 the frozen outline and their sign-off, the production revision's spare
 cells and metal revision field, the metal-only change as a scripted stage
 on the production database with its own sign-off and mask list, the
-hand-off views, the IR-drop study with supplies at the strap ends (runs
+hand-off views (for release 1.2 the base revision's only, open item 6), the IR-drop study with supplies at the strap ends (runs
 r14 and r19), the integration and release notes, and the project's own
 checks (floorplan, clock report, scan shift, four-state, revision,
 abstract and mask comparisons, closure report with clock power and
@@ -207,6 +211,13 @@ Open, with the best figure and what limits it:
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
+6. Hand-off views of release 1.2: only the base revision's were written
+   (run r22, section 5). `make -j3 handoff` failed at once, since its
+   recursive makes of the final revision rewrite the same input stamps
+   side by side, and the run without `-j` that followed began to rebuild
+   the final revision's layout and was stopped. The production and
+   metal-change views and the comparison of their abstracts are still to
+   be written; `make handoff` must run without `-j`.
 
 Weaknesses found and not mended: the spare flops are clocked all the
 time (item 2); the metal change's command-data buffers lie up to 285 um
@@ -261,13 +272,14 @@ instead, and its layout may then follow the folder). With nothing else
 running, release 1.1's `make signoff` took 1,171 s and `make
 signoff-final` 1,735 s in clean clones (run r19, section 6); on the
 slower machine image of run r22, release 1.2's `make signoff` took 4,345 s
-alone in a clean clone (run r22, section 5).
+alone in a clean clone, `make signoff-final` 5,546 s and `make
+signoff-metal` 2,995 s (run r22, section 5).
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the
 three targets run one after the other, since each remakes the final
 revision's patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B`
 compares two run folders stage by stage and names the first stage that
 differs (`--metal` for two metal-change folders).
-`make handoff` then writes the hand-off views of the three revisions
+`make handoff` (without `-j`) then writes the hand-off views of the three revisions
 (GDS, abstract LEF, Liberty, netlist and SPEF at three corners, evaluated
 SDC of both modes) into `build/flow/handoff`, `build/final_flow/handoff`
 and `build/metal_flow/handoff` and compares their abstracts. `make closure-report` measures hold cells,
