@@ -246,6 +246,12 @@ FINAL_STAGES := synth floorplan grid place cts route eco finish views
 $(addprefix final-,$(FINAL_STAGES)): final-tree
 	$(MAKE) $(@:final-%=%) FLOW_DIR=$(FINAL_FLOW_DIR) RTL_DIR=$(FINAL_TREE)/rtl FLOW_SPARES=1
 
+# Each of these targets runs a make of its own in FINAL_FLOW_DIR, and two
+# such makes side by side (make -j) rewrite the same input stamps. The
+# views wait for the layout, which metal-eco also waits for, so one make
+# at a time works in the folder.
+final-views: final-finish
+
 # The revisions' abstracts must carry the same outline and pins.
 compare-abstracts: views final-views metal-views
 	python3 scripts/compare_abstracts $(HANDOFF_DIR)/bagan_rcm.lef $(FINAL_FLOW_DIR)/handoff/bagan_rcm.lef
