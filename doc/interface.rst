@@ -260,8 +260,10 @@ The ring carries frames of four 16-bit words on consecutive ``ring_clk``
 cycles, followed by at least one idle cycle (valid low). A run of valid
 words of any other length is dropped. After ``ring_rst_n`` is released the
 node accepts a header only after it has seen ``ring_in_valid`` low, so a
-frame that was cut by the reset is dropped whole. The words are listed in the
-following table.
+frame that was cut by the reset is dropped whole. Such a run may or may not
+be counted in ``RING_STATUS``. An idle cycle sampled at the second edge
+after the release counts, so a header at the third edge is accepted after
+it. The words are listed in the following table.
 
 ====  ==========  ===============================================================
 Word  Bits        Content
@@ -300,6 +302,12 @@ Status     Cause
            the frame is not executed and its data words are unchanged
 =========  ==================================================================
 
+A reserved operation is refused, also while the core is in reset. A frame
+for ``RING_STATUS`` is executed also while a request for the core is
+outstanding. A frame for the core that completes while a request is
+outstanding and the node sees the core in reset is answered not ready or
+refused, and is not executed either way.
+
 Only one executed request is outstanding at a time. While the node sends a
 frame, one further completed frame (forwarded or reply) waits in a one-frame
 buffer. A frame that completes while the buffer is full is dropped and
@@ -334,7 +342,8 @@ than ``clk``.
 ---------------
 
 Registers are 32 bits wide. The address map is listed in the following
-table. An address not listed reads 0, ignores writes and is answered done.
+table. An address not listed reads 0, ignores writes and is answered done,
+or not ready while the core is in reset (section 6.3).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +388,7 @@ table. An address not listed reads 0, ignores writes and is answered done.
    * - ``16'hF000``
      - ``RING_STATUS``
      - RC
-     - bits 15:0 runs of valid words of another length than four, and frames lost to a full buffer, saturating; bit 16 core in reset; kept in the ring node
+     - bits 15:0 runs of valid words of another length than four, and frames lost to a full buffer, saturating; bit 16 is 1 while the node sees the core in reset; a write does not clear it; kept in the ring node
 
 RC registers read their count, and a write of any value clears them.
 

@@ -744,9 +744,9 @@ The final revision adds two changes to the base.
   map ahead of the mask, so a masked strip stays masked. The store is 768
   bits in two three-deep lines beside the builders. The OR is enabled per
   layer by ``CONTROL`` bits 5:0, which are read-write in the final revision.
-  The previous map is that of the crossing in the preceding frame when its
-  crossing number is one less, modulo the orbit's 3,564 crossings, and zero
-  otherwise.
+  The previous map is that of the crossing that entered before it, whatever
+  the gap, when the current crossing number follows that crossing's number
+  as the Interface Datasheet (section 4.5) defines, and zero otherwise.
 - In the claim unit, equal distances go to the narrower cluster and then to
   the lower number. The order bit of clusters i < j becomes
   ``nearer | (level & (w_i <= w_j))``, formed from ``stage_phi_width`` in the
