@@ -10,25 +10,29 @@ Bagan-RCM Release 1.2 Notes
 1 Release
 =========
 
-Release 1.2 of Bagan-RCM is built from commit ``3a22beb``, whose design,
-flow and sign-off files the commit of this record keeps unchanged; it
-adds only records and documents. It makes the final revision, which goes
-to masks, ready for a change on metal alone, and carries one out on it as
-a third revision. A clean clone of ``3a22beb`` rebuilt the production and
-metal-change revisions, each to SIGNOFF PASS with ``--release``, and a
-second clean clone in a folder of another path and parent rebuilt the
-base revision to SIGNOFF PASS with ``--release``, identical stage by
-stage to a clean build of release 1.1, and its production and
-metal-change revisions to SIGNOFF PASS with ``--release``, equal to the
-first clone's in every stage (run r22, section 5). The hand-off views of
-the production and metal-change revisions were not written in that run
-(section 6). The base revision is that
-of release 1.1 (commit ``752e035``), built by the same code paths. The
-production revision carries 26 groups of spare cells and a metal
-revision field in ``ID`` (run r20). The metal-change revision is made
-from the production revision's routed database by a scripted stage that
-reconnects spare cells and routes the touched nets again in a session of
-its own, with every other wire held (runs r21 and r22).
+Release 1.2 of Bagan-RCM is built from commit ``130bc5b``; the commit of
+this record adds only records and documents. It makes the final revision,
+which goes to masks, ready for a change on metal alone, and carries one
+out on it as a third revision. Its layout inputs are those of commit
+``3a22beb``. Two clean clones of ``3a22beb`` rebuilt the production and
+metal-change revisions, one of them the base revision too, each to
+SIGNOFF PASS with ``--release``; the clones were equal in every stage,
+and the base equal to a clean build of release 1.1 (run r22, section 5).
+The two commits after ``3a22beb`` make ``make handoff`` safe under
+``-j`` and correct the specification and the interface datasheet, in the
+base files and in the patches' document hunks. A clean clone of them
+rebuilt the three revisions with ``make -j3 handoff``, identical to run
+r22's in netlist, DEF and GDS, wrote the hand-off views of all three
+(GDS, abstract LEF, netlist, SPEF and Liberty at three corners, SDC of
+both modes) and found their abstracts equal in outline and pins; at
+``130bc5b`` each revision passed sign-off with ``--release`` (run r23).
+The base revision is that of release 1.1 (commit ``752e035``), built by
+the same code paths. The production revision carries 26 groups of spare
+cells and a metal revision field in ``ID`` (run r20). The metal-change
+revision is made from the production revision's routed database by a
+scripted stage that reconnects spare cells and routes the touched nets
+again in a session of its own, with every other wire held (runs r21 and
+r22).
 
 2 Revisions
 ===========
@@ -140,10 +144,6 @@ estimate, and none is a target of the specification.
   against the plan's estimate of about 56%.
 - The layouts repeat on this machine image (one set of tool binaries, one
   kernel, 8 threads).
-- ``make handoff`` was not completed for this release: ``make -j3
-  handoff`` failed on input stamps that its recursive makes rewrite side
-  by side, and only the base revision's views were written. It must run
-  without ``-j``.
 
 The parent-level grid, flat timing across the boundary and the chip's
 fill and density are the parent level's work (``doc/integration.rst``).

@@ -37,6 +37,7 @@ r19    3, final      sign-off, clean     +0.263     0          +0.056     0     
 r20    final         sign-off            +0.382     0          +0.046     0         0      686,745
 r21    metal change  sign-off            +0.379     0          +0.045     --        0      686,745
 r22    metal change  sign-off, clean     +0.381     0          +0.045     --        0      686,745
+r23    metal change  hand-off, clean     +0.381     0          +0.045     --        0      686,745
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -74,4 +75,7 @@ metal-change revision, whose global route covers only the changed nets.
 Run r22 routes the same change in a session of its own with every other
 wire held, and rebuilds the production and metal-change revisions from
 clean clones for release 1.2; its row gives the metal-change revision of
-the release.
+the release. Run r23 rebuilds the three revisions of release 1.2 from a
+clean clone with ``make handoff``, writes their hand-off views, compares
+their abstracts and signs them off again; its row gives the metal-change
+revision.

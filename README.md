@@ -19,27 +19,34 @@ table are in `runs/`.
 
 ## Status
 
-**Release 1.2** (candidate, commit `3a22beb`) makes the final revision,
-the one that goes to masks, ready for a metal-only change, and carries
-one out on it (runs r20 to r22). Its figures come from clean clones of
-`3a22beb`; the commits after it add only records and documents. Clone B
-(under `/tmp`) rebuilt the production and metal-change revisions, and
-each gave SIGNOFF PASS with `--release` (30 checks passed; lock, rebuilt,
-levels and faults not applicable, since these revisions run from patched
-copies without the locked limits beside them). Clone A (under
-`/var/cache`, another path and parent) rebuilt the base revision alone on
-the machine in 4,345 s with SIGNOFF PASS with `--release` (30 checks
-passed, the lock compared), and its layout equals a clean build of
+**Release 1.2** (commit `130bc5b`) makes the final revision, the one
+that goes to masks, ready for a metal-only change, and carries one out on
+it (runs r20 to r23). Its figures come from clean clones; the commits
+after `130bc5b` add only records and documents. Its layout inputs are
+those of `3a22beb`, of which two clean clones (run r22, section 5)
+rebuilt the production and metal-change revisions, one of them the base
+revision too, each to SIGNOFF PASS with `--release`, equal to each other
+in every stage, the metal-change stage and GDS included
+(`runs/r22_compare_clones.txt`), and the base equal to a clean build of
 release 1.1 (`752e035`) in all 14 stages (`runs/r22_compare_base.txt`).
-`bash .ci/run` passed from a clean clone with an empty `HOME` (12 passed,
-0 failed, 971 s, with clone B building beside it). Clone A then rebuilt
-the production revision (`make signoff-final`, 5,546 s) and the
-metal-change revision (`make signoff-metal`, 2,995 s), each to SIGNOFF
-PASS with `--release`, and both equal clone B's in every stage, the
-metal-change stage and GDS included (`runs/r22_compare_clones.txt`).
-The three times are alone on the machine, but for 9 minutes of light
-stage dumps beside `make signoff-final`. `make handoff` was not completed
-for release 1.2 (open item 6).
+The two commits after `3a22beb` make `make handoff` safe under `-j`
+(`38242be`) and correct the specification and the interface datasheet
+(`130bc5b`). A clean clone of `38242be` ran `make -j3 handoff` alone on
+the machine in 5,586 s: it rebuilt the three revisions, identical to run
+r22's in netlist, DEF and GDS, wrote their hand-off views and found the
+three abstracts equal in outline and pins (run r23). Pulled to
+`130bc5b`, the same clone ran `make handoff` again without rebuilding a
+layout, then `make signoff` (1,001 s, beside the CI run), `make
+signoff-final` (976 s) and `make signoff-metal` (1,287 s) with
+`--release`, each SIGNOFF PASS. The production and metal-change
+revisions passed 30 checks, with lock, rebuilt, levels and faults not
+applicable, since they run from patched copies without the locked limits
+beside them. The base passed 29 with lock not applicable, as the clone
+had no locked limits beside it, and 30 with the limits compared when
+`make signoff` ran again with a copy of them beside the clone (926 s
+alone). `bash .ci/run` passed from a clean clone of `130bc5b` with an
+empty `HOME` (12 passed, 0 failed, 886 s, beside the first base
+sign-off).
 
 - **Production revision with spares** (the final revision, re-signed
   off). 26 spare groups of 25 kit cells (two scan flops with reset, two
@@ -169,7 +176,7 @@ stage-by-stage comparison of two builds), the three revisions' layouts in
 the frozen outline and their sign-off, the production revision's spare
 cells and metal revision field, the metal-only change as a scripted stage
 on the production database with its own sign-off and mask list, the
-hand-off views (for release 1.2 the base revision's only, open item 6), the IR-drop study with supplies at the strap ends (runs
+hand-off views of the three revisions with their abstracts compared, the IR-drop study with supplies at the strap ends (runs
 r14 and r19), the integration and release notes, and the project's own
 checks (floorplan, clock report, scan shift, four-state, revision,
 abstract and mask comparisons, closure report with clock power and
@@ -211,13 +218,6 @@ Open, with the best figure and what limits it:
    one kernel, 8 threads. Another machine or tool version may give
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
-6. Hand-off views of release 1.2: only the base revision's were written
-   (run r22, section 5). `make -j3 handoff` failed at once, since its
-   recursive makes of the final revision rewrite the same input stamps
-   side by side, and the run without `-j` that followed began to rebuild
-   the final revision's layout and was stopped. The production and
-   metal-change views and the comparison of their abstracts are still to
-   be written; `make handoff` must run without `-j`.
 
 Weaknesses found and not mended: the spare flops are clocked all the
 time (item 2); the metal change's command-data buffers lie up to 285 um
@@ -273,16 +273,20 @@ running, release 1.1's `make signoff` took 1,171 s and `make
 signoff-final` 1,735 s in clean clones (run r19, section 6); on the
 slower machine image of run r22, release 1.2's `make signoff` took 4,345 s
 alone in a clean clone, `make signoff-final` 5,546 s and `make
-signoff-metal` 2,995 s (run r22, section 5).
+signoff-metal` 2,995 s (run r22, section 5), and on the faster image of
+run r23 the three sign-off targets took 1,001 s, 976 s and 1,287 s on
+layouts already built.
 `SIGNOFF_FLAGS=--release` adds the release bars. In one checkout the
 three targets run one after the other, since each remakes the final
 revision's patched copy. `python3 scripts/compare_stages FLOW_A FLOW_B`
 compares two run folders stage by stage and names the first stage that
 differs (`--metal` for two metal-change folders).
-`make handoff` (without `-j`) then writes the hand-off views of the three revisions
+`make handoff` (also with `-j`) then writes the hand-off views of the three revisions
 (GDS, abstract LEF, Liberty, netlist and SPEF at three corners, evaluated
 SDC of both modes) into `build/flow/handoff`, `build/final_flow/handoff`
-and `build/metal_flow/handoff` and compares their abstracts. `make closure-report` measures hold cells,
+and `build/metal_flow/handoff` and compares their abstracts; from a clean
+clone, `make -j3 handoff` builds the three revisions and their views in
+5,586 s (run r23). `make closure-report` measures hold cells,
 clock arrivals and area by stage of a routed run folder, then, from the
 sign-off output in `CLOSURE_SIGNOFF`, the clock power by part, the
 insertion delay by clock group and the trees' shape
