@@ -38,6 +38,7 @@ FLOW_SETUP := flow/settings.tcl flow/run_stage constraints/func.sdc constraints/
         final-finish final-views compare-abstracts frozen-def signoff-final \
         metal-tree metal-bench metal-mutants metal-coverage metal-synth metal-eco \
         metal-finish metal-views signoff-metal compare-masks \
+        antenna-cases antenna-check final-antenna-check metal-antenna-check \
         ci signoff clean
 
 all: place
@@ -68,6 +69,8 @@ help:
 	@echo "make signoff-metal    the metal-change revision to GDS, its sign-off and the changed masks"
 	@echo "make compare-abstracts  the revisions' hand-off abstracts: same outline and pins"
 	@echo "make frozen-def       signoff/bagan_rcm_base.def from the base layout (FROZEN_DATABASE=...)"
+	@echo "make antenna-check    antenna ratios of FLOW_DIR's GDS, diodes counted strictly"
+	@echo "                      (also final-antenna-check, metal-antenna-check; antenna-cases tests it)"
 
 # ==========================================================================
 # Content stamps
@@ -294,6 +297,37 @@ metal-coverage: metal-tree
 	cd $(METAL_TREE) && signoff run $(METAL_CFG) --only coverage -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff_metal_coverage
 
 # ==========================================================================
+# Antenna ratios
+# ==========================================================================
+
+# Sign-off's antenna check reads the router's abstracts, which do not see
+# the metal and gates inside the memories, and the kit's deck counts a
+# diode anywhere on a net. scripts/antenna_check runs the kit's deck on the
+# GDS with a diffusion counted only from the layer on which it joins the
+# gate's net, and fails on any marker. It reads a built layout and builds
+# nothing. antenna-cases runs it on small layouts with and without faults.
+ANTENNA_THREADS ?= 4
+
+define antenna_check
+	python3 scripts/antenna_check $(1)/final.gds --def $(1)/final.def $(addprefix --lef ,$(LEF_FILES)) \
+	    --work $(1)/antenna --threads $(ANTENNA_THREADS) > $(1)/antenna.rpt || { cat $(1)/antenna.rpt; exit 1; }
+	cat $(1)/antenna.rpt
+endef
+
+antenna-cases:
+	rm -rf build/antenna_cases
+	python3 tests/antenna/test_antenna_check.py build/antenna_cases
+
+antenna-check: $(FLOW_DIR)/final.gds
+	$(call antenna_check,$(FLOW_DIR))
+
+final-antenna-check: final-finish
+	$(call antenna_check,$(FINAL_FLOW_DIR))
+
+metal-antenna-check: metal-finish
+	$(call antenna_check,$(METAL_FLOW_DIR))
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
@@ -305,6 +339,7 @@ signoff: $(FLOW_DIR)/final.gds
 	python3 scripts/scan_shift_sim $(FLOW_DIR)/final.odb
 	python3 scripts/four_state_sim
 	$(MAKE) check-floorplan final-bench
+	$(call antenna_check,$(FLOW_DIR))
 	python3 -c "import json, sys; v = json.load(open('build/signoff_full/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
 
 # The final revision from the patched copy to GDS, its own sign-off
@@ -319,6 +354,7 @@ signoff-final: final-finish
 	python3 scripts/scan_shift_sim $(FINAL_FLOW_DIR)/final.odb --work $(FINAL_FLOW_DIR)/scan
 	cd $(FINAL_TREE) && python3 scripts/four_state_sim
 	$(MAKE) final-bench
+	$(call antenna_check,$(FINAL_FLOW_DIR))
 	python3 -c "import json, sys; v = json.load(open('build/signoff_final/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
 
 # ==========================================================================
@@ -390,6 +426,7 @@ signoff-metal: metal-finish metal-synth
 	$(PYTHON_EXE) scripts/compare_masks $(FINAL_FLOW_DIR)/final.gds $(METAL_FLOW_DIR)/final.gds \
 	    --report $(METAL_FLOW_DIR)/masks.rpt || test $$? -le 1
 	$(MAKE) metal-bench
+	$(call antenna_check,$(METAL_FLOW_DIR))
 	python3 -c "import json, sys; v = json.load(open('$(METAL_SIGNOFF)/report.json'))['verdict']; print('verdict', v); sys.exit(v != 'PASS')"
 
 # IR drop with both supplies fed only at the TopMetal2 strap ends (run r14).
