@@ -105,7 +105,7 @@ $(FLOW_DIR)/cts.inputs: FORCE
 	$(call stamp,$@,flow/cts.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/route.inputs: FORCE
-	$(call stamp,$@,flow/route.tcl flow/detail_route.tcl $(FLOW_SETUP))
+	$(call stamp,$@,flow/route.tcl flow/block_diodes.tcl flow/detail_route.tcl $(FLOW_SETUP))
 
 $(FLOW_DIR)/extract.inputs: FORCE
 	$(call stamp,$@,flow/extract.tcl flow/settings.tcl)

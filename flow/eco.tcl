@@ -317,6 +317,163 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # ==========================================================================
+# Diodes at the memories
+# ==========================================================================
+
+# The route stage puts a diode beside every memory input and beside every
+# gate that a memory output drives (flow/block_diodes.tcl). A repair that
+# buffers such a pin moves it to a new net, and its diode stays on the old
+# one. Before each legalization, every memory input and every gate on a
+# memory output therefore gets a diode on its own net within the reach
+# again, and a diode of this kind that no longer stands within the reach
+# of a pin that needs it leaves the database. The reach covers the
+# memory halo and the legalizer's moves: the route stage's diodes stand
+# up to 72.3 um from their pins in the final revision (run r24).
+set block_diode_reach [ord::microns_to_dbu [setting FLOW_BLOCK_DIODE_REACH 100.0]]
+set ::eco_block_diodes 0
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_block_diode {inst} {
+    return [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"
+        && [string match *block_diode_* [$inst getName]]}]
+}
+
+# Memory inputs, and gates on memory outputs, with their nets
+proc diode_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set direction [[$iterm getMTerm] getIoType]
+            if {$direction eq "INPUT"} {
+                lappend pins $iterm
+            } elseif {$direction eq "OUTPUT"} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$master isBlock] || ![$load isInputSignal]} continue
+                    if {[$master getName] eq "sg13g2_antennanp"} continue
+                    lappend pins $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc within_reach {inst iterm} {
+    lassign [pin_point [$inst findITerm A]] x0 y0
+    lassign [pin_point $iterm] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0) <= $::block_diode_reach}]
+}
+
+proc mend_block_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set pins [diode_pins]
+    set needed [dict create]
+    foreach iterm $pins {
+        dict lappend needed [[$iterm getNet] getName] $iterm
+    }
+
+    # Diodes that serve no pin of their net
+    set removed 0
+    set served [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_block_diode $inst]} continue
+        set net [[$inst findITerm A] getNet]
+        set keep 0
+        if {$net ne "NULL" && [dict exists $needed [$net getName]]} {
+            foreach iterm [dict get $needed [$net getName]] {
+                if {[within_reach $inst $iterm]} {
+                    dict set served $iterm 1
+                    set keep 1
+                }
+            }
+        }
+        if {!$keep} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+
+    # Pins without a diode on their net
+    set added 0
+    foreach iterm $pins {
+        if {[dict exists $served $iterm]} continue
+        set inst [odb::dbInst_create $block $master eco_block_diode_$::eco_block_diodes]
+        incr ::eco_block_diodes
+        lassign [pin_point $iterm] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            # Outside the halo, toward the core's middle
+            set box [[$iterm getInst] getBBox]
+            set core [$block getCoreArea]
+            if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+                set y [expr {[$box yMin] - [ord::microns_to_dbu 14.0]}]
+            } else {
+                set y [expr {[$box yMax] + [ord::microns_to_dbu 14.0]}]
+            }
+        }
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$iterm getNet]
+        incr added
+    }
+    puts "eco: block diodes, $added added and $removed removed"
+}
+
+# ==========================================================================
+# Gates near the antenna limit
+# ==========================================================================
+
+# The GDS holds a few percent more metal than the router counts: a scan
+# input that the router read at 199.3 against the limit of 200 on Metal4
+# read 201.8 in the base revision's GDS. After each routing of the
+# changes the cumulative limits are tightened in this session by the
+# routed margin, repair_antennas gives each gate over them a diode, and
+# the kit's limits are restored. The diodes are then routed with the
+# usual repair rounds, since routing a diode's net again can move another
+# of its gates over the limit.
+proc antenna_diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc near_limit_diodes {stage} {
+    set margin [setting FLOW_ROUTED_ANTENNA_MARGIN 10]
+    set rules {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        set limit [$rule getCAR]
+        if {$limit > 0} {
+            lappend rules [list $rule $limit]
+            $rule setCAR [expr {$limit * (100.0 - $margin) / 100.0}]
+        }
+    }
+    set diodes [antenna_diode_count]
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    foreach entry $rules {
+        lassign $entry rule limit
+        $rule setCAR $limit
+    }
+    set added [expr {[antenna_diode_count] - $diodes}]
+    puts "eco: $added diodes at gates within $margin% of the antenna limit"
+    if {$added == 0} return
+    route_in_detail ${stage}_margin
+}
+
+# ==========================================================================
 # Legalizing and routing the changes
 # ==========================================================================
 
@@ -325,6 +482,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # pins changed, or when a cell on it was added, moved or resized.
 proc route_changes {stage} {
     set block [ord::get_db_block]
+    mend_block_diodes
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -377,6 +535,7 @@ proc route_changes {stage} {
         -verbose
 
     route_in_detail $stage
+    near_limit_diodes $stage
 }
 
 route_changes 6_eco

@@ -13,6 +13,13 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 # ==========================================================================
+# Antenna diodes at the memories
+# ==========================================================================
+
+source $project_root/flow/block_diodes.tcl
+save_stage 5_1_diodes
+
+# ==========================================================================
 # Global route
 # ==========================================================================
 
