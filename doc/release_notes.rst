@@ -1,17 +1,36 @@
 .. ==========================================================================
 .. release_notes.rst
-.. Contents, figures and open items of release 1.2
+.. Contents, figures and open items of release 1.2.1
 .. ==========================================================================
 
-=============================
-Bagan-RCM Release 1.2 Notes
-=============================
+===============================
+Bagan-RCM Release 1.2.1 Notes
+===============================
 
 1 Release
 =========
 
-Release 1.2 of Bagan-RCM is built from commit ``130bc5b``; the commit of
-this record adds only records and documents. It makes the final revision,
+Release 1.2.1 of Bagan-RCM adds antenna diodes at the six table memories
+to release 1.2, and a strict antenna check of the GDS (run r24). Read on
+the GDS with a driver or diode counted only from the layer on which it
+joins a gate's net, release 1.2's base revision breaks the kit's antenna
+limit of 200 on two memory inputs (232.7 and 208.2 on Metal3), which
+sign-off and the flow's ``check_antennas`` do not report: the memories'
+abstracts carry no metal of their own, and the kit's deck counts a diode
+anywhere on the net. The route stage now puts a diode beside every
+memory input and every gate that a memory output drives, and the repair
+stage keeps them on their pins' nets and gives a diode to each gate
+within 10% of the limit. ``make antenna-check`` (also ``final-`` and
+``metal-``, and in the three sign-off targets) runs the kit's deck made
+strict and fails on any marker. The three revisions were laid out again
+in the working checkout from the code of commit ``5124b63``; the
+strict check finds no marker in any of them and each passed sign-off
+with ``--record``. RTL, constraints, floorplan, pins and the stages up to
+the clock tree are those of release 1.2. A rebuild from a clean clone,
+sign-off with ``--release`` and CI on the record's commit were not run
+(section 6).
+
+Release 1.2 of Bagan-RCM is built from commit ``130bc5b``. It makes the final revision,
 which goes to masks, ready for a change on metal alone, and carries one
 out on it as a third revision. Its layout inputs are those of commit
 ``3a22beb``. Two clean clones of ``3a22beb`` rebuilt the production and
@@ -99,30 +118,36 @@ that holds every other wire as special wiring and keeps the new wires on
 Metal1 to Metal4. The masks that changed, from ``scripts/compare_masks``,
 are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, and also Via4 (2
 vias) and Metal5 (3.99 um2 in one piece), where the aim was none
-(section 6).
+(section 6). On release 1.2.1's production revision the stage takes 47
+spare cells, one more being a spare antenna diode beside a multiplexer
+input on a new command-data wire, and changes Via4 by 2 vias and Metal5
+by 3.90 um2 in one piece, the Metal5 wiring of
+``spare_config_reply_2_tielo_net_1`` (run r24).
 
 5 Figures
 =========
 
-The measured figures of the three revisions are listed in the following
-table, against the specification's targets.
+The measured figures of the three revisions of release 1.2.1 are listed
+in the following table, against the specification's targets.
 
 ==============================================  ====================  ==================  ==================  ==================
-Target                                          Specification         Base (run r19)      Final (run r20)     Metal (run r22)
+Target                                          Specification         Base (run r24)      Final (run r24)     Metal (run r24)
 ==============================================  ====================  ==================  ==================  ==================
-Setup at the slow corner                        slack >= 0            +0.263 ns           +0.382 ns           +0.381 ns
-Hold at every corner                            slack >= 0            +0.056 ns           +0.046 ns           +0.045 ns
+Setup at the slow corner                        slack >= 0            +0.183 ns           +0.353 ns           +0.351 ns
+Hold at every corner                            slack >= 0            +0.052 ns           +0.036 ns           +0.036 ns
 Latency, last strip to last match word          at most 12 cycles     10 cycles           10 cycles           10 cycles
 Throughput                                      3 cycles a crossing   3.000               3.000               3.000
 DRC, LVS, antennas                              clean                 clean               clean               clean
+Strict antenna check of the GDS                 no marker             no marker           no marker           no marker
 Outline, pins, pin order                        frozen with the base  frozen              equal               equal
-Utilization (own formula)                       near 56% (final)      52.13%              58.88%              58.88%
+Utilization (own formula, runs r11, r20)        near 56% (final)      52.13%              58.88%              58.88%
 Mutants caught, control mutants                 26 of 30, 14 of 20    28 of 30, 20 of 20  28 of 30, 20 of 20  28 of 30, 20 of 20
 Coverage, lines and branches                    90%                   100%, 100%          100%, 100%          100%, 100%
-Power, workload run                             --                    8.33 mW             9.74 mW             9.74 mW
+Power, workload run                             --                    8.34 mW             9.75 mW             9.76 mW
 ==============================================  ====================  ==================  ==================  ==================
 
-``runs/signoff.csv`` holds the record of all three.
+``runs/signoff.csv`` holds the record of all three, written by run
+r24's sign-off runs.
 
 6 Open items
 ============
@@ -130,20 +155,26 @@ Power, workload run                             --                    8.33 mW   
 ``signoff/pending`` is empty. The following figures missed an aim or an
 estimate, and none is a target of the specification.
 
-- The metal-only change touches Via4 and Metal5 (2 vias, 3.99 um2 in one
-  piece): the Metal5 link of ``previous_select[2]``, which the change
-  must connect to and which is routed again whole. Keeping that wire and
+- The metal-only change touches Via4 and Metal5 (2 vias, 3.90 um2 in one
+  piece in release 1.2.1, 3.99 um2 in release 1.2): a Metal5 link of a
+  net that the change reconnects and that is routed again whole
+  (``spare_config_reply_2_tielo_net_1`` in release 1.2.1,
+  ``previous_select[2]`` in release 1.2). Keeping that wire and
   joining the new pins to it failed in six attempts (run r22); run r21's
   three attempts had left 20.1 um2 in 9 pieces and 18 vias.
-- Clock power is 2.77 mW (base) and 3.33 mW (final), against aims of 2.6
+- Clock power is 2.77 mW (base) and 3.34 mW (final), against aims of 2.6
   and 2.9 mW. The spare flops' ten ungated clock groups take most of the
   0.37 mW over release 1.1.
 - The clk registers spread over 220 ps (base) and 175 ps (final) at the
-  slow corner, against an aim of 150 ps.
+  slow corner, against an aim of 150 ps, in release 1.2; not measured
+  again on release 1.2.1, whose clock trees are those of release 1.2.
 - The final revision fills 58.88% of the frozen outline with its spares,
   against the plan's estimate of about 56%.
 - The layouts repeat on this machine image (one set of tool binaries, one
   kernel, 8 threads).
+- Release 1.2.1 was laid out in the working checkout only: no clean-clone
+  rebuild, no sign-off with ``--release`` and no CI run on the record's
+  commit (run r24, section 7).
 
 The parent-level grid, flat timing across the boundary and the chip's
 fill and density are the parent level's work (``doc/integration.rst``).

@@ -38,6 +38,7 @@ r20    final         sign-off            +0.382     0          +0.046     0     
 r21    metal change  sign-off            +0.379     0          +0.045     --        0      686,745
 r22    metal change  sign-off, clean     +0.381     0          +0.045     --        0      686,745
 r23    metal change  hand-off, clean     +0.381     0          +0.045     --        0      686,745
+r24    3, final      sign-off, diodes    +0.183     0          +0.052     0         0      615,386
 =====  ============  ==================  =========  =========  =========  ========  =====  ============
 
 Overflow is that of a global route run on the placed database up to run
@@ -78,4 +79,7 @@ clean clones for release 1.2; its row gives the metal-change revision of
 the release. Run r23 rebuilds the three revisions of release 1.2 from a
 clean clone with ``make handoff``, writes their hand-off views, compares
 their abstracts and signs them off again; its row gives the metal-change
-revision.
+revision. Run r24 puts antenna diodes at the memories, adds a
+strict antenna check of the GDS and lays out and signs off the three
+revisions of release 1.2.1 again; its row gives the base, and the
+production revision had setup +0.353 ns, hold +0.036 ns and 694,144 um2.
