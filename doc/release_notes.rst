@@ -24,11 +24,11 @@ within 10% of the limit. ``make antenna-check`` (also ``final-`` and
 ``metal-``, and in the three sign-off targets) runs the kit's deck made
 strict and fails on any marker. The three revisions were laid out again
 in the working checkout from the code of commit ``5124b63``; the
-strict check finds no marker in any of them and each passed sign-off
-with ``--record``. RTL, constraints, floorplan, pins and the stages up to
-the clock tree are those of release 1.2. A rebuild from a clean clone,
-sign-off with ``--release`` and CI on the record's commit were not run
-(section 6).
+strict check finds no marker in any of them, each passed sign-off with
+``--record`` and again with ``--release``, and CI passed from a clean
+clone of ``5124b63``. RTL, constraints, floorplan, pins and the stages
+up to the clock tree are those of release 1.2. A rebuild of the layouts
+from a clean clone was not run (section 6).
 
 Release 1.2 of Bagan-RCM is built from commit ``130bc5b``. It makes the final revision,
 which goes to masks, ready for a change on metal alone, and carries one
@@ -172,9 +172,8 @@ estimate, and none is a target of the specification.
   against the plan's estimate of about 56%.
 - The layouts repeat on this machine image (one set of tool binaries, one
   kernel, 8 threads).
-- Release 1.2.1 was laid out in the working checkout only: no clean-clone
-  rebuild, no sign-off with ``--release`` and no CI run on the record's
-  commit (run r24, section 7).
+- Release 1.2.1 was laid out in the working checkout only, with no
+  clean-clone rebuild (run r24, section 7).
 
 The parent-level grid, flat timing across the boundary and the chip's
 fill and density are the parent level's work (``doc/integration.rst``).

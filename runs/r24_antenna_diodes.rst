@@ -203,6 +203,13 @@ change's sign-off counted 124 nets routed again and held its base
 layers, ports, pins and outline to the production database
 (``[frozen]``).
 
+Sign-off then ran again with ``--release`` on the same layouts, the
+three side by side, with the record written above: base SIGNOFF PASS, 30
+checks with the locked limits compared, 1,287 s; production 30 checks,
+1,637 s; metal change 30 checks, 1,677 s. ``bash .ci/run`` passed from a
+clean clone of ``5124b63`` with an empty ``HOME`` (13 passed, 0 failed,
+1,118 s, beside the sign-offs), the new step ``antenna-cases`` in 21 s.
+
 The hand-off views of the three revisions were written again (``make
 views`` for the base and the production revision, and the
 ``metal-views`` loop for the metal change; about 4.5 minutes each), and
@@ -216,9 +223,7 @@ and the production and metal-change abstracts, equal in outline and pins
 The layouts of this run were built in the working checkout, from the
 clock-tree databases of its own first build, and not from a clean clone;
 a clean clone's rebuild and its comparison stage by stage
-(``scripts/compare_stages``) were not run, nor ``bash .ci/run`` on the
-record's commit. Sign-off ran with ``--record`` only: the runs with
-``--release`` were not made. The antenna limits of the SRAM
+(``scripts/compare_stages``) were not run. The antenna limits of the SRAM
 abstract were not compared with the GDS inside the macro. The
 closure report (hold cells, clock spread, area by stage) was not run
 again, so its figures in the README are those of release 1.2.

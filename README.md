@@ -45,8 +45,14 @@ run --record`): base 29 checks with the locked limits compared, setup
 +0.036 ns; metal change 29 checks, setup +0.351 ns, hold +0.036 ns,
 124 nets routed again. The hand-off views of the three were written
 again and their abstracts compared (both comparisons 4 passed, 0
-failed). Not done for release 1.2.1 (open item 6): a rebuild from a clean clone, the
-sign-off runs with `--release`, and CI on the record's commit. Release
+failed). Sign-off then passed again with `--release` on the same
+layouts, the record compared (base 30 checks in 1,287 s with the locked
+limits compared, production 30 in 1,637 s, metal change 30 in 1,677 s,
+side by side), and `bash .ci/run` passed from a clean clone of `5124b63`
+with an empty `HOME` (13 passed, 0 failed, 1,118 s, beside the
+sign-offs); the commits after it add only records and documents. Not
+done for release 1.2.1 (open item 6): a rebuild of the layouts from a
+clean clone. Release
 1.2's clean-clone proofs below hold for the layouts of release 1.2, not
 for these.
 
@@ -266,9 +272,8 @@ Open, with the best figure and what limits it:
    another layout; `scripts/compare_stages` then names the first stage
    that differs.
 6. Release 1.2.1 was laid out in the working checkout only (run r24):
-   its layouts were not rebuilt from a clean clone, its sign-off ran
-   with `--record` and not with `--release`, and CI did not run on the
-   record's commit.
+   its layouts were not rebuilt from a clean clone, so their repetition
+   in another folder was not shown for this release.
 
 Weaknesses found and not mended: the spare flops are clocked all the
 time (item 2); a memory diode counts as beside its pin within 100 um,
